@@ -27,6 +27,7 @@ DIE_ASPECT           := 1.6
 PLACE_DENSITY        := 0.65
 HOLD_MARGIN_PS       := 15
 LAYER_ADJUSTMENT     := 0.25
+DROUTE_END_ITER      := 3
 GDS_ALLOW_EMPTY      := fake.*
 
 FLOW     := build/flow
@@ -114,7 +115,7 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
-$(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),))
+$(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,route_repair,$(DROUTE_DB) flow/route_repair.tcl $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,final,$(DROUTE_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
@@ -182,7 +183,7 @@ $(GROUTE_DB): $(FLOW)/global_route.inputs
 
 $(DROUTE_DB): $(FLOW)/detail_route.inputs
 	@rm -f $@ && mkdir -p $(@D)
-	INPUT_DB=$(GROUTE_DB) STAGE_DIR=$(@D) \
+	INPUT_DB=$(GROUTE_DB) STAGE_DIR=$(@D) DROUTE_END_ITER=$(DROUTE_END_ITER) \
 	  $(OPENROAD) flow/detail_route.tcl 2>&1 | grep -v STA-1212 > $(@D)/detail_route.log
 	@tail -20 $(@D)/detail_route.log
 

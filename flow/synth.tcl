@@ -35,6 +35,12 @@ if {$::env(SYNTH_HIERARCHY) eq "units"} {
 # Generic synthesis
 # ============================================================================
 
+# Register arrays are mapped to flops first, one per RTL word. The memory
+# passes in synth would widen words and fold read registers into the array,
+# so the flops would lose the RTL names that the equivalence check pairs
+# them by. Shared write ports would add a data select to every word.
+memory -nordff -nowiden -nosat
+
 # ABC maps the logic later against the Liberty delays, so the generic pass
 # stops short of its own ABC run and of the stock full-adder map.
 synth -flatten -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
