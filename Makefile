@@ -116,8 +116,8 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/route_repair.tcl $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
-$(eval $(call stamp,final,$(DROUTE_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))
+$(eval $(call stamp,final,$(REPAIR_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
 FORCE:
@@ -187,17 +187,20 @@ $(DROUTE_DB): $(FLOW)/detail_route.inputs
 	  $(OPENROAD) flow/detail_route.tcl 2>&1 | grep -v STA-1212 > $(@D)/detail_route.log
 	@tail -20 $(@D)/detail_route.log
 
-# Repair on the extracted routes is built on its own and does not feed the
-# final stage yet, since it has not been run through to sign-off.
+# Repair on the extracted routes. The parasitics are extracted in a session
+# of their own, which writes no database, and the repair reroutes only the
+# nets of new, resized and moved cells.
 $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	@rm -f $@ && mkdir -p $(@D)
-	$(CLOCK_SETTINGS) INPUT_DB=$(DROUTE_DB) STAGE_DIR=$(@D) \
-	  $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
+	INPUT_DB=$(DROUTE_DB) OUTPUT_SPEF=$(@D)/routed.spef \
+	  $(OPENROAD) flow/extract_routes.tcl 2>&1 | grep -v STA-1212 > $(@D)/extract_routes.log
+	$(CLOCK_SETTINGS) INPUT_DB=$(DROUTE_DB) ROUTED_SPEF=$(@D)/routed.spef STAGE_DIR=$(@D) \
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
 	@grep -E '^(before repair|nets rerouted)' $(@D)/route_repair.log
 
 $(FINAL_DB): $(FLOW)/final.inputs
 	@rm -f $@ && mkdir -p $(@D)
-	INPUT_DB=$(DROUTE_DB) STAGE_DIR=$(@D) \
+	INPUT_DB=$(REPAIR_DB) STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/final.tcl 2>&1 | grep -v STA-1212 > $(@D)/final.log
 
 # The stream takes the kit's cell layouts and the platform's layer map. The

@@ -14,12 +14,10 @@ source [file dirname [info script]]/timing_setup.tcl
 # Parasitics
 # ============================================================================
 
-# The kit has one set of extraction rules, which serves at both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/routed.spef
-read_spef -corner slow $report_dir/routed.spef
-read_spef -corner fast $report_dir/routed.spef
+# The SPEF comes from extract_routes.tcl, in a session that writes no
+# database, since extraction drops the router's patches.
+read_spef -corner slow $::env(ROUTED_SPEF)
+read_spef -corner fast $::env(ROUTED_SPEF)
 
 set hold_before  [sta::worst_slack -min -corner fast]
 set setup_before [sta::worst_slack -max -corner slow]
@@ -37,8 +35,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Slew and capacitance first: Run 07 left 91 pins over the 320 ps slew
+# limit at SS on its extracted routes.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 detailed_placement
@@ -67,10 +68,14 @@ puts "nets rerouted: [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
+# The same cap on the router's passes as in detail_route.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
+
+check_antennas -report_file $report_dir/antenna.rpt
 
 global_connect
 set legal_placement 1
