@@ -128,8 +128,8 @@ adds to the block's share and must fit in the rest of the chip's budget.
 
 The block takes VDD and VSS from the chip's flip-chip bump array above it. It
 assumes a square array at a 40 um pitch with VDD and VSS alternating along every
-row and column, and a 16 um pad on each bump joined through V9 to the M9 strap
-of its own net below it. The sites and the straps that they land on are given in
+row and column, and a 16 um pad on each bump joined through V9 to every M9
+strap of its own net wholly below it. The sites and the straps that they land on are given in
 the Specification, Table 11. Each copy of the block has 12 sites of each net.
 
 The chip places each copy so that a VDD site falls at (7.76 um, 12.36 um) from
@@ -138,11 +138,12 @@ offset from each other by multiples of 40 um in x and in y whose sum is a
 multiple of 80 um. Copies 240 um apart along a row and 160 um apart along a
 column meet this.
 
-The block's grid does not meet the target from a coarser array. With bumps at
-an 80 um pitch the pre-route estimate reads 6.8% on VDD (Run 06), so a chip with
-a coarser array must bring VDD and VSS to these sites through its own
-redistribution layer, and the drop in that layer counts against the chip's
-share.
+The block's grid is not shown to meet the target from a coarser array. With
+bumps at an 80 um pitch a pre-route estimate of an earlier grid read 6.8% on
+VDD (Run 06), and the same estimate read 2.5% where sign-off later found 5.3%
+(Run 07), so a chip with a coarser array must bring VDD and VSS to these sites
+through its own redistribution layer, and the drop in that layer counts
+against the chip's share.
 
 7 Obligations of Other Blocks
 =============================

@@ -512,9 +512,10 @@ order from west to east. No other pin moves.
 -------------------------
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has rails
-on M1 and M2, straps on M5 and M6 that also cover the macros, and a mesh of
-strap pairs on M8 and M9 at a 10 um pitch. A narrow M7 pair under every other
-M9 pair joins M6 to M8. The M9 straps are the block's supply pins.
+on M1 and M2, straps on M5 and M6 that also cover the macros, with the M5
+straps over each macro at half the core's pitch, and a mesh of 2 um strap pairs
+on M8 and M9 at a 5 um pitch. A narrow M7 pair every 10 um joins M6 to M8. The
+M9 straps are the block's supply pins.
 
 6 Clock Budgets
 ===============
@@ -645,41 +646,42 @@ drop, and the drop in the chip's own supply path to the sites adds to it.
 
 The block assumes a square array of supply bumps at a 40 um pitch, in which VDD
 and VSS alternate along every row and every column. Each bump has a 16 um pad,
-joined through V9 to the one M9 strap of its own net that lies under it. The
-columns stand over every other M9 strap pair of the 20 um pattern, starting with
-the westmost, and the four rows are centred on the block. Each net therefore
-has 12 sites, which are given in the following table in um from the block's
-south-west corner.
+joined through V9 to every M9 strap of its own net that lies wholly under it:
+two at the westmost column and three at the others. The westmost column stands
+between the first VSS and VDD straps, and the four rows are centred on the
+block. Each net therefore has 12 sites, which are given in the following table
+in um from the block's south-west corner. The strap positions are those of the
+straps' centre lines.
 
 .. table:: Table 11. Supply bump sites
 
-   ============  ===========  ===========  ==============  ==============
-   Pad column x  VDD strap x  VSS strap x  VDD pads at y   VSS pads at y
-   ============  ===========  ===========  ==============  ==============
-   7.76          9.36         6.16         12.36, 92.36    52.36, 132.36
-   47.76         49.36        46.16        52.36, 132.36   12.36, 92.36
-   87.76         89.36        86.16        12.36, 92.36    52.36, 132.36
-   127.76        129.36       126.16       52.36, 132.36   12.36, 92.36
-   167.76        169.36       166.16       12.36, 92.36    52.36, 132.36
-   207.76        209.36       206.16       52.36, 132.36   12.36, 92.36
-   ============  ===========  ===========  ==============  ==============
+   ============  ======================  ======================  ==============  ==============
+   Pad column x  VDD straps x            VSS straps x            VDD pads at y   VSS pads at y
+   ============  ======================  ======================  ==============  ==============
+   7.76          9.01, 14.01             6.51, 11.51             12.36, 92.36    52.36, 132.36
+   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     52.36, 132.36   12.36, 92.36
+   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     12.36, 92.36    52.36, 132.36
+   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  52.36, 132.36   12.36, 92.36
+   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  12.36, 92.36    52.36, 132.36
+   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  52.36, 132.36   12.36, 92.36
+   ============  ======================  ======================  ==============  ==============
 
 No point inside the array is more than 40 um from a bump of either rail. The
 block's corners lie farther out, up to 57 um from the nearest VDD bump at the
 south-east corner and from the nearest VSS bump at the north-east corner.
 
 M9 is thin (about 0.4 ohm a square), so the width of a pad matters. The
-sign-off configuration feeds each pad at five points on its strap, 3.2 um apart
-over the pad's length, as written by ``scripts/bump_sources.tcl`` from the power
-grid. Fed at a single point a bump, the same grid reads about three times the
-drop.
+sign-off configuration feeds each pad at five points on each of its straps,
+3.2 um apart over the pad's length, as written by ``scripts/bump_sources.tcl``
+from the power grid.
 
-Before routing, with a vectorless activity of 0.2 a cycle and placement
-parasitics, the drop at these sites was estimated at 20.6 mV (3.3%) on VDD with
-the M8 and M9 straps at a 20 um pitch, and at 15.8 mV on VDD and 15.4 mV on VSS
-(2.5% and 2.4%) at a 10 um pitch, which the grid therefore uses (Run 06). These
-figures are estimates, since the activity is vectorless and the SRAM power is
-assumed.
+On the routed database of Run 07, with straps of 1.6 um at a 10 um pitch on M8
+and M9, one M7 pair every 20 um, M5 straps at a 2.7 um pitch over the macros
+and one fed strap a pad, sign-off's drop was 5.3% on VDD and 4.8% on VSS, at a
+register file. With the grid above, on a copy of the same database with its
+grid built again and the feed points written for it, sign-off's ``ir`` read
+1.8% on VDD and 2.3% on VSS. The full flow has not yet been run with this grid.
+These figures are estimates, since the SRAM power is assumed.
 
 7.8 Threshold voltage mix
 -------------------------

@@ -93,9 +93,9 @@ the following table.
    =========  ==========  ==========
 
 The routed database was written with its violations, and the final stage
-placed fillers and streamed the GDS from it. The full sign-off run has not been
-made on it, so routing, DRC, LVS, timing on extracted parasitics, power and
-the drop at the bump sites are not judged yet. The iterations take long
+placed fillers and streamed the GDS from it. The full sign-off run on that
+database is given under "Full sign-off of the routed database" below. The
+iterations take long
 because the first one leaves violations across the whole core, so the next two
 still reroute most clips. The router's report gives the kinds of the
 remaining violations:
@@ -109,7 +109,11 @@ remaining violations:
    112 violation type: Short
     69 violation type: Lef58CutSpacingTable
 
-Where they lie on the layout has not been read yet.
+Of the 1,277 markers with a place in the router's report, most lie in two
+kinds of place: the narrow channels beside the SRAM columns' pin edges (x from
+58 to 68 um and from 85 to 97 um, y from 35 to 75 um), where the SRAMs' M4
+pins and the logic placed in the channels meet, and the dense media queue
+region east of the SRAMs. 516 are M2 end-of-line keep-outs.
 
 Sign-off before routing
 =======================
@@ -152,3 +156,86 @@ because the layout of this run was made without it.
 The scan shift simulation passed on all 8 chains (1,472 or 1,473 flip-flops,
 11,777 in all), and the four-state run found no control output unknown in 320
 cycles after reset, both on the same database.
+
+Full sign-off of the routed database
+====================================
+
+The full ``signoff run`` (signoff 1.6d) judged the final database and GDS of
+this run in both modes, at SS, TT and FF with extracted parasitics, with the
+configuration of commit adcd36b and ``-D flow=`` pointing at the run's
+folder. It took 45 minutes at ``-j 6``. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL request_decoder (not signed off): 19 passed; failed: routing,
+   ir, drc, lvs, slack, clocks, electrical; open: rtl
+
+The failed items, as the run printed them:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/SS: -0.12726 ns, fill_held_media_page[26]_reg/QN
+                      to s_page[17]_reg/SI; 430 of 24653 endpoints miss
+                      hold/func/FF: -0.095036 ns; 1356 of 24653 endpoints miss
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.072892 ns (at most 0.04715),
+                      47 of 1080 port registers over
+                      slew/func/TT: 75.668 ps (at most 60), 5 of 11777 pins over
+   FAIL  electrical   slew/func/SS: 91 pins over; worst 0.3872 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 5.3186 % (at most 3), 33.5 mV
+                      drop/VSS: 4.7768 % (at most 3), 30.1 mV
+                      both at u_sequence_unit.u_state0.u_mem
+   FAIL  routing      1169 router markers in 26 rules, 102 shorts
+   FAIL  lvs          45 shorts in the GDS
+   FAIL  drc          23 markers in 4 rules (M4.AUX.3, M4.S.1, M4.S.2,
+                      V4.S.1-2-3) on 72 of 360 windows
+   OPEN  rtl          1,300 RTL registers without a partner (pending)
+
+Setup passed at every corner: +5.3 ps at SS, +22.4 ps at TT and +28.0 ps at FF
+in the func mode. The workload power was 95.7 mW, of which 75.7 mW is the
+macros' (their Liberty figure and the assumed 4 mW each), so power and drop
+are estimates. The clock's mean arrival at SS was 457.9 ps and its skew
+163.9 ps. Antenna is not applicable, since the kit has no antenna rules.
+Every other check passed: size, structure, placement, design, equiv,
+crossings, grid, coverage, power, bench, parasitics, corners, macros and
+gatesim.
+
+The causes, from the reports:
+
+- Hold: the worst paths are scan shift inputs between neighbouring flip-flops
+  on different branches. The launching register sits under the register tree
+  (arrival 391 ps at SS) and the capturing one under a clock gate, behind five
+  delay buffers that the builder put in front of the gate's leaf (arrival
+  586 ps). Hold repair after the tree stopped at its cap (RSZ-0064), and there
+  was no repair on the routed database.
+- Drop: the worst points are the narrow register files, whose 4 mW goes up
+  through the M5 straps at a 2.7 um pitch over each macro, the core's M6
+  straps and one M7 pair every 20 um. Standard cells away from the macros saw
+  at most about 10 mV. The Run 06 estimate of 2.5% had read M8 and M9 with
+  the resistance that the flow sets for them, far below the 0.4 ohm a square
+  that sign-off takes from the kit.
+- Routing, LVS and DRC: the router stopped after three passes with violations
+  left, and the shorts in the GDS are the router's shorts.
+- Slew: 91 data pins over 320 ps at SS after extraction; the flow had no
+  repair after routing.
+
+The project's own checks on the same database:
+
+.. code-block:: text
+
+   scan_shift_sim: PASS, 1793 shift cycles (158 s)
+   four_state_reset: PASS, 18 control outputs, 320 cycles after 8 of reset
+   check_targets (sign-off's SS parasitics):
+   core_clk_insertion_max_ps             550.8      <=350.0  FAIL
+   core_clk_insertion_mean_ps            457.9            -  NOTE
+   core_clk_skew_ps                      158.2       <=80.0  FAIL
+   axil_clk_insertion_max_ps             402.8      <=420.0  PASS
+   axil_clk_skew_ps                       15.8       <=80.0  PASS
+   port_slack_completion_input_ps        166.7      >=140.0  PASS
+   port_slack_media_input_ps             156.6      >=140.0  PASS
+   port_slack_miss_fill_output_ps        166.1      >=140.0  PASS
+   slvt_share_pct                          5.1         <=28  PASS
+   utilization_pct                        57.8    54(start)  NOTE
+
+On extracted parasitics every port path has at least 140 ps of slack, which
+closes the B0 port-path finding on this database. The core_clk tree misses its
+insertion delay and skew targets.

@@ -131,153 +131,373 @@ reason = "no register of the map holds a writable bit there, and an unmapped bit
 #
 # Bump array 40 um square, VDD and VSS alternating, 16 um pads.
 # Sites (net, x, y in um, straps under the pad):
-#   VDD    7.760   12.360  1
-#   VSS    7.760   52.360  1
-#   VDD    7.760   92.360  1
-#   VSS    7.760  132.360  1
-#   VSS   47.760   12.360  1
-#   VDD   47.760   52.360  1
-#   VSS   47.760   92.360  1
-#   VDD   47.760  132.360  1
-#   VDD   87.760   12.360  1
-#   VSS   87.760   52.360  1
-#   VDD   87.760   92.360  1
-#   VSS   87.760  132.360  1
-#   VSS  127.760   12.360  1
-#   VDD  127.760   52.360  1
-#   VSS  127.760   92.360  1
-#   VDD  127.760  132.360  1
-#   VDD  167.760   12.360  1
-#   VSS  167.760   52.360  1
-#   VDD  167.760   92.360  1
-#   VSS  167.760  132.360  1
-#   VSS  207.760   12.360  1
-#   VDD  207.760   52.360  1
-#   VSS  207.760   92.360  1
-#   VDD  207.760  132.360  1
+#   VDD    7.760   12.360  2
+#   VSS    7.760   52.360  2
+#   VDD    7.760   92.360  2
+#   VSS    7.760  132.360  2
+#   VSS   47.760   12.360  3
+#   VDD   47.760   52.360  3
+#   VSS   47.760   92.360  3
+#   VDD   47.760  132.360  3
+#   VDD   87.760   12.360  3
+#   VSS   87.760   52.360  3
+#   VDD   87.760   92.360  3
+#   VSS   87.760  132.360  3
+#   VSS  127.760   12.360  3
+#   VDD  127.760   52.360  3
+#   VSS  127.760   92.360  3
+#   VDD  127.760  132.360  3
+#   VDD  167.760   12.360  3
+#   VSS  167.760   52.360  3
+#   VDD  167.760   92.360  3
+#   VSS  167.760  132.360  3
+#   VSS  207.760   12.360  3
+#   VDD  207.760   52.360  3
+#   VSS  207.760   92.360  3
+#   VDD  207.760  132.360  3
 
 [power]
 sources.VDD = [
-  ["M9",    9.360,    5.960],
-  ["M9",    9.360,    9.160],
-  ["M9",    9.360,   12.360],
-  ["M9",    9.360,   15.560],
-  ["M9",    9.360,   18.760],
-  ["M9",    9.360,   85.960],
-  ["M9",    9.360,   89.160],
-  ["M9",    9.360,   92.360],
-  ["M9",    9.360,   95.560],
-  ["M9",    9.360,   98.760],
-  ["M9",   49.360,   45.960],
-  ["M9",   49.360,   49.160],
-  ["M9",   49.360,   52.360],
-  ["M9",   49.360,   55.560],
-  ["M9",   49.360,   58.760],
-  ["M9",   49.360,  125.960],
-  ["M9",   49.360,  129.160],
-  ["M9",   49.360,  132.360],
-  ["M9",   49.360,  135.560],
-  ["M9",   49.360,  138.760],
-  ["M9",   89.360,    5.960],
-  ["M9",   89.360,    9.160],
-  ["M9",   89.360,   12.360],
-  ["M9",   89.360,   15.560],
-  ["M9",   89.360,   18.760],
-  ["M9",   89.360,   85.960],
-  ["M9",   89.360,   89.160],
-  ["M9",   89.360,   92.360],
-  ["M9",   89.360,   95.560],
-  ["M9",   89.360,   98.760],
-  ["M9",  129.360,   45.960],
-  ["M9",  129.360,   49.160],
-  ["M9",  129.360,   52.360],
-  ["M9",  129.360,   55.560],
-  ["M9",  129.360,   58.760],
-  ["M9",  129.360,  125.960],
-  ["M9",  129.360,  129.160],
-  ["M9",  129.360,  132.360],
-  ["M9",  129.360,  135.560],
-  ["M9",  129.360,  138.760],
-  ["M9",  169.360,    5.960],
-  ["M9",  169.360,    9.160],
-  ["M9",  169.360,   12.360],
-  ["M9",  169.360,   15.560],
-  ["M9",  169.360,   18.760],
-  ["M9",  169.360,   85.960],
-  ["M9",  169.360,   89.160],
-  ["M9",  169.360,   92.360],
-  ["M9",  169.360,   95.560],
-  ["M9",  169.360,   98.760],
-  ["M9",  209.360,   45.960],
-  ["M9",  209.360,   49.160],
-  ["M9",  209.360,   52.360],
-  ["M9",  209.360,   55.560],
-  ["M9",  209.360,   58.760],
-  ["M9",  209.360,  125.960],
-  ["M9",  209.360,  129.160],
-  ["M9",  209.360,  132.360],
-  ["M9",  209.360,  135.560],
-  ["M9",  209.360,  138.760],
+  ["M9",   14.010,    5.960],
+  ["M9",   14.010,    9.160],
+  ["M9",   14.010,   12.360],
+  ["M9",   14.010,   15.560],
+  ["M9",   14.010,   18.760],
+  ["M9",    9.010,    5.960],
+  ["M9",    9.010,    9.160],
+  ["M9",    9.010,   12.360],
+  ["M9",    9.010,   15.560],
+  ["M9",    9.010,   18.760],
+  ["M9",   14.010,   85.960],
+  ["M9",   14.010,   89.160],
+  ["M9",   14.010,   92.360],
+  ["M9",   14.010,   95.560],
+  ["M9",   14.010,   98.760],
+  ["M9",    9.010,   85.960],
+  ["M9",    9.010,   89.160],
+  ["M9",    9.010,   92.360],
+  ["M9",    9.010,   95.560],
+  ["M9",    9.010,   98.760],
+  ["M9",   54.010,   45.960],
+  ["M9",   54.010,   49.160],
+  ["M9",   54.010,   52.360],
+  ["M9",   54.010,   55.560],
+  ["M9",   54.010,   58.760],
+  ["M9",   49.010,   45.960],
+  ["M9",   49.010,   49.160],
+  ["M9",   49.010,   52.360],
+  ["M9",   49.010,   55.560],
+  ["M9",   49.010,   58.760],
+  ["M9",   44.010,   45.960],
+  ["M9",   44.010,   49.160],
+  ["M9",   44.010,   52.360],
+  ["M9",   44.010,   55.560],
+  ["M9",   44.010,   58.760],
+  ["M9",   54.010,  125.960],
+  ["M9",   54.010,  129.160],
+  ["M9",   54.010,  132.360],
+  ["M9",   54.010,  135.560],
+  ["M9",   54.010,  138.760],
+  ["M9",   49.010,  125.960],
+  ["M9",   49.010,  129.160],
+  ["M9",   49.010,  132.360],
+  ["M9",   49.010,  135.560],
+  ["M9",   49.010,  138.760],
+  ["M9",   44.010,  125.960],
+  ["M9",   44.010,  129.160],
+  ["M9",   44.010,  132.360],
+  ["M9",   44.010,  135.560],
+  ["M9",   44.010,  138.760],
+  ["M9",   94.010,    5.960],
+  ["M9",   94.010,    9.160],
+  ["M9",   94.010,   12.360],
+  ["M9",   94.010,   15.560],
+  ["M9",   94.010,   18.760],
+  ["M9",   89.010,    5.960],
+  ["M9",   89.010,    9.160],
+  ["M9",   89.010,   12.360],
+  ["M9",   89.010,   15.560],
+  ["M9",   89.010,   18.760],
+  ["M9",   84.010,    5.960],
+  ["M9",   84.010,    9.160],
+  ["M9",   84.010,   12.360],
+  ["M9",   84.010,   15.560],
+  ["M9",   84.010,   18.760],
+  ["M9",   94.010,   85.960],
+  ["M9",   94.010,   89.160],
+  ["M9",   94.010,   92.360],
+  ["M9",   94.010,   95.560],
+  ["M9",   94.010,   98.760],
+  ["M9",   89.010,   85.960],
+  ["M9",   89.010,   89.160],
+  ["M9",   89.010,   92.360],
+  ["M9",   89.010,   95.560],
+  ["M9",   89.010,   98.760],
+  ["M9",   84.010,   85.960],
+  ["M9",   84.010,   89.160],
+  ["M9",   84.010,   92.360],
+  ["M9",   84.010,   95.560],
+  ["M9",   84.010,   98.760],
+  ["M9",  134.010,   45.960],
+  ["M9",  134.010,   49.160],
+  ["M9",  134.010,   52.360],
+  ["M9",  134.010,   55.560],
+  ["M9",  134.010,   58.760],
+  ["M9",  129.010,   45.960],
+  ["M9",  129.010,   49.160],
+  ["M9",  129.010,   52.360],
+  ["M9",  129.010,   55.560],
+  ["M9",  129.010,   58.760],
+  ["M9",  124.010,   45.960],
+  ["M9",  124.010,   49.160],
+  ["M9",  124.010,   52.360],
+  ["M9",  124.010,   55.560],
+  ["M9",  124.010,   58.760],
+  ["M9",  134.010,  125.960],
+  ["M9",  134.010,  129.160],
+  ["M9",  134.010,  132.360],
+  ["M9",  134.010,  135.560],
+  ["M9",  134.010,  138.760],
+  ["M9",  129.010,  125.960],
+  ["M9",  129.010,  129.160],
+  ["M9",  129.010,  132.360],
+  ["M9",  129.010,  135.560],
+  ["M9",  129.010,  138.760],
+  ["M9",  124.010,  125.960],
+  ["M9",  124.010,  129.160],
+  ["M9",  124.010,  132.360],
+  ["M9",  124.010,  135.560],
+  ["M9",  124.010,  138.760],
+  ["M9",  174.010,    5.960],
+  ["M9",  174.010,    9.160],
+  ["M9",  174.010,   12.360],
+  ["M9",  174.010,   15.560],
+  ["M9",  174.010,   18.760],
+  ["M9",  169.010,    5.960],
+  ["M9",  169.010,    9.160],
+  ["M9",  169.010,   12.360],
+  ["M9",  169.010,   15.560],
+  ["M9",  169.010,   18.760],
+  ["M9",  164.010,    5.960],
+  ["M9",  164.010,    9.160],
+  ["M9",  164.010,   12.360],
+  ["M9",  164.010,   15.560],
+  ["M9",  164.010,   18.760],
+  ["M9",  174.010,   85.960],
+  ["M9",  174.010,   89.160],
+  ["M9",  174.010,   92.360],
+  ["M9",  174.010,   95.560],
+  ["M9",  174.010,   98.760],
+  ["M9",  169.010,   85.960],
+  ["M9",  169.010,   89.160],
+  ["M9",  169.010,   92.360],
+  ["M9",  169.010,   95.560],
+  ["M9",  169.010,   98.760],
+  ["M9",  164.010,   85.960],
+  ["M9",  164.010,   89.160],
+  ["M9",  164.010,   92.360],
+  ["M9",  164.010,   95.560],
+  ["M9",  164.010,   98.760],
+  ["M9",  214.010,   45.960],
+  ["M9",  214.010,   49.160],
+  ["M9",  214.010,   52.360],
+  ["M9",  214.010,   55.560],
+  ["M9",  214.010,   58.760],
+  ["M9",  209.010,   45.960],
+  ["M9",  209.010,   49.160],
+  ["M9",  209.010,   52.360],
+  ["M9",  209.010,   55.560],
+  ["M9",  209.010,   58.760],
+  ["M9",  204.010,   45.960],
+  ["M9",  204.010,   49.160],
+  ["M9",  204.010,   52.360],
+  ["M9",  204.010,   55.560],
+  ["M9",  204.010,   58.760],
+  ["M9",  214.010,  125.960],
+  ["M9",  214.010,  129.160],
+  ["M9",  214.010,  132.360],
+  ["M9",  214.010,  135.560],
+  ["M9",  214.010,  138.760],
+  ["M9",  209.010,  125.960],
+  ["M9",  209.010,  129.160],
+  ["M9",  209.010,  132.360],
+  ["M9",  209.010,  135.560],
+  ["M9",  209.010,  138.760],
+  ["M9",  204.010,  125.960],
+  ["M9",  204.010,  129.160],
+  ["M9",  204.010,  132.360],
+  ["M9",  204.010,  135.560],
+  ["M9",  204.010,  138.760],
 ]
 sources.VSS = [
-  ["M9",    6.160,   45.960],
-  ["M9",    6.160,   49.160],
-  ["M9",    6.160,   52.360],
-  ["M9",    6.160,   55.560],
-  ["M9",    6.160,   58.760],
-  ["M9",    6.160,  125.960],
-  ["M9",    6.160,  129.160],
-  ["M9",    6.160,  132.360],
-  ["M9",    6.160,  135.560],
-  ["M9",    6.160,  138.760],
-  ["M9",   46.160,    5.960],
-  ["M9",   46.160,    9.160],
-  ["M9",   46.160,   12.360],
-  ["M9",   46.160,   15.560],
-  ["M9",   46.160,   18.760],
-  ["M9",   46.160,   85.960],
-  ["M9",   46.160,   89.160],
-  ["M9",   46.160,   92.360],
-  ["M9",   46.160,   95.560],
-  ["M9",   46.160,   98.760],
-  ["M9",   86.160,   45.960],
-  ["M9",   86.160,   49.160],
-  ["M9",   86.160,   52.360],
-  ["M9",   86.160,   55.560],
-  ["M9",   86.160,   58.760],
-  ["M9",   86.160,  125.960],
-  ["M9",   86.160,  129.160],
-  ["M9",   86.160,  132.360],
-  ["M9",   86.160,  135.560],
-  ["M9",   86.160,  138.760],
-  ["M9",  126.160,    5.960],
-  ["M9",  126.160,    9.160],
-  ["M9",  126.160,   12.360],
-  ["M9",  126.160,   15.560],
-  ["M9",  126.160,   18.760],
-  ["M9",  126.160,   85.960],
-  ["M9",  126.160,   89.160],
-  ["M9",  126.160,   92.360],
-  ["M9",  126.160,   95.560],
-  ["M9",  126.160,   98.760],
-  ["M9",  166.160,   45.960],
-  ["M9",  166.160,   49.160],
-  ["M9",  166.160,   52.360],
-  ["M9",  166.160,   55.560],
-  ["M9",  166.160,   58.760],
-  ["M9",  166.160,  125.960],
-  ["M9",  166.160,  129.160],
-  ["M9",  166.160,  132.360],
-  ["M9",  166.160,  135.560],
-  ["M9",  166.160,  138.760],
-  ["M9",  206.160,    5.960],
-  ["M9",  206.160,    9.160],
-  ["M9",  206.160,   12.360],
-  ["M9",  206.160,   15.560],
-  ["M9",  206.160,   18.760],
-  ["M9",  206.160,   85.960],
-  ["M9",  206.160,   89.160],
-  ["M9",  206.160,   92.360],
-  ["M9",  206.160,   95.560],
-  ["M9",  206.160,   98.760],
+  ["M9",   11.510,   45.960],
+  ["M9",   11.510,   49.160],
+  ["M9",   11.510,   52.360],
+  ["M9",   11.510,   55.560],
+  ["M9",   11.510,   58.760],
+  ["M9",    6.510,   45.960],
+  ["M9",    6.510,   49.160],
+  ["M9",    6.510,   52.360],
+  ["M9",    6.510,   55.560],
+  ["M9",    6.510,   58.760],
+  ["M9",   11.510,  125.960],
+  ["M9",   11.510,  129.160],
+  ["M9",   11.510,  132.360],
+  ["M9",   11.510,  135.560],
+  ["M9",   11.510,  138.760],
+  ["M9",    6.510,  125.960],
+  ["M9",    6.510,  129.160],
+  ["M9",    6.510,  132.360],
+  ["M9",    6.510,  135.560],
+  ["M9",    6.510,  138.760],
+  ["M9",   51.510,    5.960],
+  ["M9",   51.510,    9.160],
+  ["M9",   51.510,   12.360],
+  ["M9",   51.510,   15.560],
+  ["M9",   51.510,   18.760],
+  ["M9",   46.510,    5.960],
+  ["M9",   46.510,    9.160],
+  ["M9",   46.510,   12.360],
+  ["M9",   46.510,   15.560],
+  ["M9",   46.510,   18.760],
+  ["M9",   41.510,    5.960],
+  ["M9",   41.510,    9.160],
+  ["M9",   41.510,   12.360],
+  ["M9",   41.510,   15.560],
+  ["M9",   41.510,   18.760],
+  ["M9",   51.510,   85.960],
+  ["M9",   51.510,   89.160],
+  ["M9",   51.510,   92.360],
+  ["M9",   51.510,   95.560],
+  ["M9",   51.510,   98.760],
+  ["M9",   46.510,   85.960],
+  ["M9",   46.510,   89.160],
+  ["M9",   46.510,   92.360],
+  ["M9",   46.510,   95.560],
+  ["M9",   46.510,   98.760],
+  ["M9",   41.510,   85.960],
+  ["M9",   41.510,   89.160],
+  ["M9",   41.510,   92.360],
+  ["M9",   41.510,   95.560],
+  ["M9",   41.510,   98.760],
+  ["M9",   91.510,   45.960],
+  ["M9",   91.510,   49.160],
+  ["M9",   91.510,   52.360],
+  ["M9",   91.510,   55.560],
+  ["M9",   91.510,   58.760],
+  ["M9",   86.510,   45.960],
+  ["M9",   86.510,   49.160],
+  ["M9",   86.510,   52.360],
+  ["M9",   86.510,   55.560],
+  ["M9",   86.510,   58.760],
+  ["M9",   81.510,   45.960],
+  ["M9",   81.510,   49.160],
+  ["M9",   81.510,   52.360],
+  ["M9",   81.510,   55.560],
+  ["M9",   81.510,   58.760],
+  ["M9",   91.510,  125.960],
+  ["M9",   91.510,  129.160],
+  ["M9",   91.510,  132.360],
+  ["M9",   91.510,  135.560],
+  ["M9",   91.510,  138.760],
+  ["M9",   86.510,  125.960],
+  ["M9",   86.510,  129.160],
+  ["M9",   86.510,  132.360],
+  ["M9",   86.510,  135.560],
+  ["M9",   86.510,  138.760],
+  ["M9",   81.510,  125.960],
+  ["M9",   81.510,  129.160],
+  ["M9",   81.510,  132.360],
+  ["M9",   81.510,  135.560],
+  ["M9",   81.510,  138.760],
+  ["M9",  131.510,    5.960],
+  ["M9",  131.510,    9.160],
+  ["M9",  131.510,   12.360],
+  ["M9",  131.510,   15.560],
+  ["M9",  131.510,   18.760],
+  ["M9",  126.510,    5.960],
+  ["M9",  126.510,    9.160],
+  ["M9",  126.510,   12.360],
+  ["M9",  126.510,   15.560],
+  ["M9",  126.510,   18.760],
+  ["M9",  121.510,    5.960],
+  ["M9",  121.510,    9.160],
+  ["M9",  121.510,   12.360],
+  ["M9",  121.510,   15.560],
+  ["M9",  121.510,   18.760],
+  ["M9",  131.510,   85.960],
+  ["M9",  131.510,   89.160],
+  ["M9",  131.510,   92.360],
+  ["M9",  131.510,   95.560],
+  ["M9",  131.510,   98.760],
+  ["M9",  126.510,   85.960],
+  ["M9",  126.510,   89.160],
+  ["M9",  126.510,   92.360],
+  ["M9",  126.510,   95.560],
+  ["M9",  126.510,   98.760],
+  ["M9",  121.510,   85.960],
+  ["M9",  121.510,   89.160],
+  ["M9",  121.510,   92.360],
+  ["M9",  121.510,   95.560],
+  ["M9",  121.510,   98.760],
+  ["M9",  171.510,   45.960],
+  ["M9",  171.510,   49.160],
+  ["M9",  171.510,   52.360],
+  ["M9",  171.510,   55.560],
+  ["M9",  171.510,   58.760],
+  ["M9",  166.510,   45.960],
+  ["M9",  166.510,   49.160],
+  ["M9",  166.510,   52.360],
+  ["M9",  166.510,   55.560],
+  ["M9",  166.510,   58.760],
+  ["M9",  161.510,   45.960],
+  ["M9",  161.510,   49.160],
+  ["M9",  161.510,   52.360],
+  ["M9",  161.510,   55.560],
+  ["M9",  161.510,   58.760],
+  ["M9",  171.510,  125.960],
+  ["M9",  171.510,  129.160],
+  ["M9",  171.510,  132.360],
+  ["M9",  171.510,  135.560],
+  ["M9",  171.510,  138.760],
+  ["M9",  166.510,  125.960],
+  ["M9",  166.510,  129.160],
+  ["M9",  166.510,  132.360],
+  ["M9",  166.510,  135.560],
+  ["M9",  166.510,  138.760],
+  ["M9",  161.510,  125.960],
+  ["M9",  161.510,  129.160],
+  ["M9",  161.510,  132.360],
+  ["M9",  161.510,  135.560],
+  ["M9",  161.510,  138.760],
+  ["M9",  211.510,    5.960],
+  ["M9",  211.510,    9.160],
+  ["M9",  211.510,   12.360],
+  ["M9",  211.510,   15.560],
+  ["M9",  211.510,   18.760],
+  ["M9",  206.510,    5.960],
+  ["M9",  206.510,    9.160],
+  ["M9",  206.510,   12.360],
+  ["M9",  206.510,   15.560],
+  ["M9",  206.510,   18.760],
+  ["M9",  201.510,    5.960],
+  ["M9",  201.510,    9.160],
+  ["M9",  201.510,   12.360],
+  ["M9",  201.510,   15.560],
+  ["M9",  201.510,   18.760],
+  ["M9",  211.510,   85.960],
+  ["M9",  211.510,   89.160],
+  ["M9",  211.510,   92.360],
+  ["M9",  211.510,   95.560],
+  ["M9",  211.510,   98.760],
+  ["M9",  206.510,   85.960],
+  ["M9",  206.510,   89.160],
+  ["M9",  206.510,   92.360],
+  ["M9",  206.510,   95.560],
+  ["M9",  206.510,   98.760],
+  ["M9",  201.510,   85.960],
+  ["M9",  201.510,   89.160],
+  ["M9",  201.510,   92.360],
+  ["M9",  201.510,   95.560],
+  ["M9",  201.510,   98.760],
 ]
