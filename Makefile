@@ -113,7 +113,7 @@ $(eval $(call stamp,detail_place,$(GLOBAL_DB) flow/detail_place.tcl flow/check_s
 
 OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl flow/check_supply.tcl
 
-$(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
+$(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))

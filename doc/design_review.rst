@@ -114,8 +114,10 @@ and the commit it ran on, and planned means that it has not been made yet.
      - major
      - One band of four columns, each with a payload macro at the south edge
        and a cache macro at the north edge (section 5.2).
-     - floorplan check on the globally placed database, in ``make ci``
-     - passes (``make ci`` at 69aeb03)
+     - floorplan check on the globally placed database, in ``make ci``;
+       sign-off ``macros`` and ``placement`` on the routed database
+     - passes (``make ci`` at 69aeb03; sign-off ``macros`` and ``placement``
+       on the routed database of Run 07)
    * - 7
      - A registered ready repeats beats or halves the port rate
      - If ``media0_ready`` only enters a flip-flop, the head register changes
@@ -130,7 +132,9 @@ and the commit it ran on, and planned means that it has not been made yet.
      - bench passes. Media ready slack fell to 7.0 ps at the first tree
        (Run 06), through the head register's clock gate, and rose to
        149.7 ps with the head registers off the gates (Run 07, global
-       route). Not yet measured on routed wires
+       route). On the routed database of Run 07 with sign-off's SS
+       parasitics, every port path has at least 140 ps: media inputs
+       156.6 ps, completion input 166.7 ps, miss and fill outputs 166.1 ps
    * - 8
      - A port accepts a transfer in the first cycle of reset
      - In the cycle in which the reset pipeline asserts, ``ingress_ready``,
@@ -153,11 +157,15 @@ and the commit it ran on, and planned means that it has not been made yet.
      - The builder builds the whole tree from the south-west port, and the
        first tree is checked against the insertion delay and skew targets
        (section 6).
-     - ``scripts/check_targets.tcl`` on the tree (Runs 06 and 07)
-     - fails. The builder pads the register tree to the clock gates'
-       subtrees, and gated branches still arrive last. core_clk insertion
-       613.9 ps at most and skew 172.3 ps on global route parasitics
-       (Run 07), against 350 and 80 ps
+     - ``scripts/check_targets.tcl`` on the tree (Runs 06 and 07), and on
+       the routed database with sign-off's SS parasitics (Run 07)
+     - fails. The builder puts the clock gates on its macro tree and pads
+       the register tree with delay buffers to their subtrees' latency, and
+       gated branches still arrive last. On the routed database of Run 07,
+       core_clk insertion is 550.8 ps at most (mean 457.9 ps) and skew
+       158.2 ps, against 350 and 80 ps; axil_clk 402.8 ps and 15.8 ps pass.
+       Sign-off's ``clocks`` finds 47 of 1,080 port registers more than
+       47 ps from the mean arrival (worst 72.9 ps)
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin
@@ -167,8 +175,11 @@ and the commit it ran on, and planned means that it has not been made yet.
        the block, and the feed points are handed over (section 7.7).
      - sign-off ``ir`` with the bump sites of Specification, Table 11, as
        power sources
-     - pre-route estimate 2.5% at a 10 um mesh (Run 06). Sign-off ``ir`` not
-       yet run on a routed database
+     - fails on the routed database of Run 07: 5.3% on VDD and 4.8% on VSS
+       at a register file, where the pre-route estimate had read 2.5%
+       (Run 06). With the grid of section 5.5 built again on a copy of that
+       database, sign-off's ``ir`` read 1.8% and 2.3%; the full flow has not
+       yet run with that grid
    * - 11
      - A late fill after a core reset serves another page
      - A miss is sent and the core is reset before its fill returns. The next

@@ -123,6 +123,9 @@ foreach iterm $macro_clock_pins {
 # Clock nets and checkpoint
 # ============================================================================
 
+# Gated branches that arrive early get delay in front of their gate.
+source [file dirname [info script]]/clock_balance.tcl
+
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 
