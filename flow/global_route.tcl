@@ -16,7 +16,15 @@ source [file dirname [info script]]/timing_setup.tcl
 
 # M1 carries the cells' pins and rails. M8 and M9 carry only power.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(LAYER_ADJUSTMENT)
+
+# LAYER_ADJUSTMENT holds LAYERS:FRACTION pairs. With 0.25 on every layer,
+# Run 08 used 37% of M2 and M3 and 1 to 22% of M4 to M7, and detailed routing
+# spent over an hour on each of its first passes, most of its violations
+# being M2 end-of-line rules. Less capacity on M2 and M3 moves wires up.
+foreach pair $::env(LAYER_ADJUSTMENT) {
+  lassign [split $pair :] layers fraction
+  set_global_routing_layer_adjustment $layers $fraction
+}
 
 pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
