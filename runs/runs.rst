@@ -9,7 +9,10 @@ Flow Runs
 Every flow run that decided something is listed in the following table, with
 its record. Timing is at SS with 5% derates, 10% on the SRAMs and 28 ps of
 setup uncertainty. Hold is the count of endpoints that miss it at FF, from
-the clock tree on. Area is cell area without macros.
+the clock tree on. Area is cell area without macros. Up to global routing the
+figures are the flow's, with its 140 ps margin on the B0 port budgets; for a
+sign-off run they are sign-off's, on extracted parasitics, and DRC is the
+count of judged markers of its ``drc`` check.
 
 .. table:: Table 1. Runs
 
@@ -22,5 +25,7 @@ the clock tree on. Area is cell area without macros.
    04   1306ea5   detail place     0.0      0.0      \-      \-         \-     7,708      04_placement
    05   7ecac81   detail place     -2.4     -4.8     \-      \-         \-     7,531      05_placement_media_ready
    06   2136087   global route     -65.5    -65.5    7,080   0          \-     \-         06_first_clock_tree
-   07   69aeb03   detail route     -30.0    -32.5    855     0          1,593  \-         07_first_routing
+   07   69aeb03   sign-off         +5.3     0.0      1,356   0          23     9,293      07_first_routing
+   08   ec9ad5c   sign-off         +16.6    0.0      1,381   0          0      9,205      08_full_pass
+   09   8d0f57f   global route     -2.2     -6.7     \-      0          \-     \-         09_grid_and_balance
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================
