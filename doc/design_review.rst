@@ -132,9 +132,9 @@ and the commit it ran on, and planned means that it has not been made yet.
      - bench passes. Media ready slack fell to 7.0 ps at the first tree
        (Run 06), through the head register's clock gate, and rose to
        149.7 ps with the head registers off the gates (Run 07, global
-       route). On the routed database of Run 07 with sign-off's SS
-       parasitics, every port path has at least 140 ps: media inputs
-       156.6 ps, completion input 166.7 ps, miss and fill outputs 166.1 ps
+       route). On the routed databases of Runs 07 and 08 with sign-off's SS
+       parasitics, every port path has at least 140 ps; in Run 08 the least
+       is 165.4 ps, on the media inputs
    * - 8
      - A port accepts a transfer in the first cycle of reset
      - In the cycle in which the reset pipeline asserts, ``ingress_ready``,
@@ -158,14 +158,16 @@ and the commit it ran on, and planned means that it has not been made yet.
        first tree is checked against the insertion delay and skew targets
        (section 6).
      - ``scripts/check_targets.tcl`` on the tree (Runs 06 and 07), and on
-       the routed database with sign-off's SS parasitics (Run 07)
+       the routed databases with sign-off's SS parasitics (Runs 07 and 08);
+       sign-off ``clocks``
      - fails. The builder puts the clock gates on its macro tree and pads
-       the register tree with delay buffers to their subtrees' latency, and
-       gated branches still arrive last. On the routed database of Run 07,
-       core_clk insertion is 550.8 ps at most (mean 457.9 ps) and skew
-       158.2 ps, against 350 and 80 ps; axil_clk 402.8 ps and 15.8 ps pass.
-       Sign-off's ``clocks`` finds 47 of 1,080 port registers more than
-       47 ps from the mean arrival (worst 72.9 ps)
+       the register tree with delay buffers to their subtrees' latency. On
+       the routed database of Run 08, core_clk insertion is 462.1 ps at most
+       (mean 400.7 ps) and skew 117.7 ps, against 350 and 80 ps; axil_clk
+       352.5 ps and 15.6 ps pass, and every port register lies within 47 ps
+       of the mean arrival (47 of 1,080 did not in Run 07). Delay in front of
+       early clock gates took the register skew from 116 to 61 ps on the
+       Run 09 placement; no routed run has used it yet
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin
@@ -175,11 +177,11 @@ and the commit it ran on, and planned means that it has not been made yet.
        the block, and the feed points are handed over (section 7.7).
      - sign-off ``ir`` with the bump sites of Specification, Table 11, as
        power sources
-     - fails on the routed database of Run 07: 5.3% on VDD and 4.8% on VSS
-       at a register file, where the pre-route estimate had read 2.5%
-       (Run 06). With the grid of section 5.5 built again on a copy of that
-       database, sign-off's ``ir`` read 1.8% and 2.3%; the full flow has not
-       yet run with that grid
+     - fails on the routed databases of Runs 07 and 08: 5.3% on VDD and
+       4.8% on VSS at a register file, where the pre-route estimate had read
+       2.5% (Run 06). With the grid of section 5.5 built again on a copy of
+       the Run 07 database, sign-off's ``ir`` read 1.8% and 2.3% (Run 09
+       record); the full flow has not yet run with that grid
    * - 11
      - A late fill after a core reset serves another page
      - A miss is sent and the core is reset before its fill returns. The next

@@ -138,5 +138,8 @@ Route repair
 
 The route repair stage read the SPEF of the routed database, written in a
 session of its own, and found 5,469 endpoints with hold misses in the flow's
-two-corner view. It inserted 6,774 hold buffers and went on to reroute the
-touched nets. Its result is not part of this record.
+two-corner view. It inserted 6,774 hold buffers, which took the flow's total
+hold miss from 13.7 to 2.4 ns (the worst, on the AXI4-Lite reset path, stayed
+at -163.7 ps), and then stopped with RSZ-0060 when it reached its cap of 10%
+new buffers. The error ended the stage, so make stopped there. The stage now
+has a cap of 20% and ends the repair, not the stage, at the cap.

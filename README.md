@@ -21,8 +21,8 @@ west edge and the media ports leave on the east edge.
 
 This is the A0 netlist taken through scan, the clock tree, routing and GDS,
 and judged by the full `signoff run` in both modes at SS, TT and FF: Run 07
-with detailed routing started by hand, and Run 08 through `make` at commit
-ec9ad5c. The block is **not signed off**. Every item that failed in Run 08
+with detailed routing started by hand, and Run 08 through `make` to detailed
+routing at commit ec9ad5c. The block is **not signed off**. Every item that failed in Run 08
 stands in `signoff/pending` with its figure and cause. The RTL is frozen at
 commit 69aeb03; after it, an RTL change needs a reason from a report, a review
 or a failing test.
@@ -34,9 +34,9 @@ After Run 08 the flow gained a new supply grid (867e245), delay in front of
 early clock gates (9c2deed) and a per-layer routing adjustment (8d0f57f). Run
 09 took them to global routing, and the grid was judged by sign-off's `ir` on
 copies of the Run 07 database. No full run has judged them yet. The route
-repair stage that commit ec9ad5c put in the chain had not ended when Run 08's
-routed database was judged, so that run was judged as routed, with its final
-stage run by hand.
+repair stage that commit ec9ad5c put in the chain stopped on its buffer cap
+(RSZ-0060) in Run 08, so that run was judged as routed, with its final stage
+run by hand; the stage now ends the repair at the cap and goes on.
 
 The targets of the specification against what has been measured are given
 below. Each figure names its run. SRAM timing and power rest on the kit's
@@ -123,9 +123,10 @@ copy of the database and requires the check to fail on it.
   corners loaded, reads 194 ps short because the divided clock takes the slow
   corner's latency at the fast one. Sign-off reads it at -80.4 ps at SS. The
   rest are mostly scan shift inputs between branches of the tree. Route repair
-  on Run 08's routed database inserted 6,774 hold buffers; its rerouting and
-  sign-off had not ended at the time of this record. Hold repair with one corner
-  loaded has not been tried.
+  on Run 08's routed database inserted 6,774 hold buffers, which took the
+  flow's total hold miss from 13.7 to 2.4 ns, and then stopped the stage at its
+  cap of 10% new buffers. No routed database with that repair has been judged.
+  Hold repair with one corner loaded has not been tried.
 - **Clock tree.** core_clk misses its insertion delay (462.1 ps against 350)
   and skew (117.7 ps against 80) targets on the routed database (Run 08). The
   builder puts the clock gates on its macro tree and pads the register tree to
