@@ -143,3 +143,11 @@ hold miss from 13.7 to 2.4 ns (the worst, on the AXI4-Lite reset path, stayed
 at -163.7 ps), and then stopped with RSZ-0060 when it reached its cap of 10%
 new buffers. The error ended the stage, so make stopped there. The stage now
 has a cap of 20% and ends the repair, not the stage, at the cap.
+
+The stage of commit 0576f84, with the cap at 20%, was then run by hand on the
+same routed database and SPEF. Its hold repair ended (RSZ-0064) after 1,262
+buffers and 4.0% more area, with the flow's total hold miss at 0.37 ns (from
+13.7 ns), the worst still the AXI4-Lite reset path at -163.7 ps in the flow's
+two-corner view. It then cleared the wires of 26,296 nets on moved, resized or
+new cells for rerouting. Its detailed routing had not ended when this record
+was written, so no database with the repair has been judged.

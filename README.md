@@ -125,7 +125,9 @@ copy of the database and requires the check to fail on it.
   rest are mostly scan shift inputs between branches of the tree. Route repair
   on Run 08's routed database inserted 6,774 hold buffers, which took the
   flow's total hold miss from 13.7 to 2.4 ns, and then stopped the stage at its
-  cap of 10% new buffers. No routed database with that repair has been judged.
+  cap of 10% new buffers. Run again with the cap at 20%, the repair ended after
+  1,262 buffers with 0.37 ns left, and 26,296 nets were cleared for rerouting.
+  No routed database with that repair has been judged.
   Hold repair with one corner loaded has not been tried.
 - **Clock tree.** core_clk misses its insertion delay (462.1 ps against 350)
   and skew (117.7 ps against 80) targets on the routed database (Run 08). The
