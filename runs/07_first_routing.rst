@@ -76,8 +76,8 @@ Detailed routing
 
 Detailed routing with the flow's script ran at 8 threads for 55 minutes in
 its first iteration, ending with 17,760 violations, and was 40% into the second
-when it was stopped, because at that pace it would not have ended within the
-session. It was started again from the global-route database at 14 threads
+when it was stopped, because at that pace it would have taken several hours
+more. It was started again from the global-route database at 14 threads
 with the iterations capped at three (``-droute_end_iter 2``), a setting that is
 not in the committed script. The violations after each iteration are given in
 the following table.

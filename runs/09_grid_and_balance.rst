@@ -10,7 +10,7 @@ Run 09 took the changes made after Run 08 to global routing at 3 threads, on
 the synthesis, scan and floorplan of Run 08: the supply grid of commit 867e245,
 the clock gate balance of commit 9c2deed and the per-layer routing adjustment
 of commit 8d0f57f. It was stopped at global routing, since detailed routing,
-route repair and sign-off would not have ended within the session.
+route repair and sign-off would have taken about four hours more.
 
 Supply grid
 ===========
