@@ -51,15 +51,42 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
   }
   puts "hold repair stopped at its buffer cap: $message"
 }
+
+# Only new and resized cells move in legalization: the others are locked
+# around it, so that their routes stand. On Run 08's routed database the
+# legalization moved every cell it could, and 26,296 nets lost their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "cells locked for legalization: [llength $locked]"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # The router keeps the wires of untouched nets, so only the nets on changed
 # cells lose theirs.
 set touched [dict create]
+set changed [dict create new 0 moved 0 resized 0]
 foreach inst [$block getInsts] {
   set name  [$inst getName]
   set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  if {![dict exists $before $name]} {
+    dict incr changed new
+  } elseif {[dict get $before $name] eq $state} {
+    continue
+  } elseif {[lindex [dict get $before $name] 2] ne [lindex $state 2]} {
+    dict incr changed resized
+  } else {
+    dict incr changed moved
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -73,6 +100,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+puts "cells new, resized and moved: [dict get $changed new], [dict get $changed resized], [dict get $changed moved]"
 puts "nets rerouted: [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
