@@ -272,6 +272,8 @@ check-flow-guards: $(GLOBAL_DB)
 
 SIGNOFF_CONFIG := signoff/request_decoder.toml
 SIGNOFF_CORES  ?= 6
+# Extra flags for the full run, such as --record to write runs/signoff.csv
+SIGNOFF_FLAGS  ?=
 
 .PHONY: model unit bench function early ci bench-depth port-slack picture
 
@@ -309,7 +311,7 @@ OWN_CHECKS := targets scan-shift four-state
 .PHONY: signoff own-checks
 
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); signoff_status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); signoff_status=$$?; \
 	$(MAKE) own-checks; own_status=$$?; \
 	echo "signoff: sign-off run exit $$signoff_status, own checks exit $$own_status"; \
 	test $$signoff_status -eq 0 -a $$own_status -eq 0
