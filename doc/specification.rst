@@ -23,6 +23,14 @@ macros. It runs at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C).
 
 The RTL of A0 is frozen at commit 69aeb03. A later change to it needs a reason
 from a report, a review or a failing test, and is recorded with that reason.
+Changes since the freeze:
+
+- The divider's sample of ``axil_rst_n`` on ``clk`` is taken only between
+  ``axil_clk`` edges outside a core reset (3.1), with a multicycle hold on
+  that path. The report line: full sign-off of Run 08 at SS, setup +16.6 ps
+  and hold -80.4 ps on the one endpoint
+  ``u_clock_reset.axil_reset_sampled_reg/D`` from ``axil_rst_n``, a window
+  that no repair can open.
 
 The units of the block are listed in the following table.
 
@@ -338,7 +346,11 @@ cycle, a generated clock of half the frequency defined on the gate's output.
 ``axil_clk``, so the AXI4-Lite master can align its transfers. ``axil_rst_n`` is
 also sampled on ``clk``, and the divider is reset only at a ``clk`` edge where
 ``rst_n`` is low and that sample is low, so a reset of one domain alone leaves
-``axil_clk`` running. While both resets are low the gate is held open, so the
+``axil_clk`` running. The sample is taken at the ``clk`` edges between
+``axil_clk`` edges, where ``axil_rst_n`` is settled, and at every ``clk`` edge
+while ``rst_n`` is low. A change of ``axil_rst_n`` at an ``axil_clk`` edge
+while ``rst_n`` is low may therefore start or end the joint reset one ``clk``
+cycle later. While both resets are low the gate is held open, so the
 AXI4-Lite reset pipeline still sees edges. At power-up both resets
 must be low together for at least 8 ``clk`` cycles.
 

@@ -28,10 +28,19 @@ module clock_reset (
 
   // A joint reset holds the gate open rather than shut, so that the AXI4-Lite
   // reset pipeline still sees edges while both domains are reset.
-  // axil_rst_n is sampled on clk first, so that the port goes straight to a
-  // flop and the divider needs no multicycle path from it.
+  // axil_rst_n is sampled on clk, so that the divider's reset needs no
+  // axil_clk edge and is known at power-up. The input is timed to axil_clk
+  // and changes after an axil_clk edge, so the sample is taken only at the
+  // clk edges between axil_clk edges: axil_phase is high in a cycle that ends
+  // with an axil_clk edge. While rst_n is low it is taken at every edge, since
+  // axil_phase may then be unknown. A sample at every edge has no timing
+  // window (Run 08 sign-off at SS: setup +16.6 ps and hold -80.4 ps on this
+  // register). The SDC's multicycle hold on this path rests on the assertion
+  // below.
   always_ff @(posedge clk) begin
-    axil_reset_sampled <= !axil_rst_n;
+    if (!axil_phase || !rst_n) begin
+      axil_reset_sampled <= !axil_rst_n;
+    end
   end
 
   assign joint_reset = !rst_n && axil_reset_sampled;
@@ -80,5 +89,9 @@ module clock_reset (
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (joint_reset || (!rst_n && !axil_rst_n)) axil_phase || $past(axil_phase));
+
+  // Outside a core reset, the sample of axil_rst_n holds at each clk edge
+  // that is also an axil_clk edge (the SDC's multicycle hold).
+  assert property (@(posedge clk) (rst_n && axil_phase) |=> $stable(axil_reset_sampled));
 
 endmodule
