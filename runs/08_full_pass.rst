@@ -145,8 +145,10 @@ new buffers. The error ended the stage, so make stopped there. The stage now
 has a cap of 20% and ends the repair, not the stage, at the cap.
 
 The stage of commit 0576f84, with the cap at 20%, was then run by hand on the
-same routed database and SPEF. Its hold repair ended (RSZ-0064) after 1,262
-buffers and 4.0% more area, with the flow's total hold miss at 0.37 ns (from
+same routed database and SPEF. Its hold repair ended (RSZ-0064) with a log
+line of 1,262 inserted buffers and 4.0% more area (a later count on the
+database, after this record was written, found 9,978 new cells, 9,973 of them
+BUFx2 in LVT, a difference not yet traced), with the flow's total hold miss at 0.37 ns (from
 13.7 ns), the worst still the AXI4-Lite reset path at -163.7 ps in the flow's
 two-corner view. It then cleared the wires of 26,296 nets on moved, resized or
 new cells for rerouting. Its detailed routing had not ended when this record

@@ -25,7 +25,11 @@ with detailed routing started by hand, and Run 08 through `make` to detailed
 routing at commit ec9ad5c. The block is **not signed off**. Every item that failed in Run 08
 stands in `signoff/pending` with its figure and cause. The RTL is frozen at
 commit 69aeb03; after it, an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. One change has been made since, at commit 2290691: the
+divider samples `axil_rst_n` only between `axil_clk` edges, with a multicycle
+hold on that path, because Run 08 read setup +16.6 ps and hold -80.4 ps at SS
+on the one endpoint `u_clock_reset.axil_reset_sampled_reg/D`, a window that
+no repair can open. The specification lists it under its freeze.
 
 The block is flat, so the flat timing across a hierarchy that the specification
 asks of hierarchical designs does not apply.
@@ -125,9 +129,14 @@ copy of the database and requires the check to fail on it.
   rest are mostly scan shift inputs between branches of the tree. Route repair
   on Run 08's routed database inserted 6,774 hold buffers, which took the
   flow's total hold miss from 13.7 to 2.4 ns, and then stopped the stage at its
-  cap of 10% new buffers. Run again with the cap at 20%, the repair ended after
-  1,262 buffers with 0.37 ns left, and 26,296 nets were cleared for rerouting.
-  No routed database with that repair has been judged.
+  cap of 10% new buffers. Run again with the cap at 20%, the hold repair's log
+  counted 1,262 inserted buffers with 0.37 ns left, but the database gained
+  9,978 cells (9,973 BUFx2 in LVT, 5 in SLVT), a difference that has not been
+  traced. Its legalization then moved neighbours, and 26,296 nets were cleared
+  for rerouting; with the unchanged cells locked during legalization (commit
+  4ced421), a run of the stage on the same database, stopped before
+  rerouting, moved no old cell and cleared 18,389 nets. The reset path itself
+  has an RTL and SDC fix (commit 2290691) that no layout had used before Run 10.
   Hold repair with one corner loaded has not been tried.
 - **Clock tree.** core_clk misses its insertion delay (462.1 ps against 350)
   and skew (117.7 ps against 80) targets on the routed database (Run 08). The
