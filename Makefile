@@ -113,10 +113,10 @@ $(eval $(call stamp,detail_place,$(GLOBAL_DB) flow/detail_place.tcl flow/check_s
 
 OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl flow/check_supply.tcl
 
-$(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
+$(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/hold_repair_fast.tcl flow/clock_finish.tcl flow/corner_report.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/route_reroute.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,final,$(REPAIR_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -165,19 +165,28 @@ $(DETAIL_DB): $(FLOW)/detail_place.inputs
 	  $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(@D)/detail_place.log
 	@cat $(@D)/placed_timing.rpt
 
-# The tree is built in a session with the SS views alone, and the repair
-# that follows loads both corners.
+# The tree is built in a session with the SS views alone. The repairs that
+# follow run in sessions of one corner each (open_corners.tcl says why):
+# slew, setup and hold at SS, hold at FF, then setup at SS again with the
+# legalization, and last the FF line of the report.
 $(CLOCK_DB): $(FLOW)/clock_tree.inputs
 	@rm -f $@ && mkdir -p $(@D)
 	INPUT_DB=$(DETAIL_DB) STAGE_DIR=$(@D) SDC_FILE=constraints/func.sdc \
 	  $(OPENROAD) flow/clock_tree.tcl 2>&1 | grep -v STA-1212 > $(@D)/clock_tree.log
-	$(CLOCK_SETTINGS) INPUT_DB=$(@D)/7_1_clock_tree.odb STAGE_DIR=$(@D) \
+	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/7_1_clock_tree.odb OUTPUT_DB=$(@D)/7_2_clock_repair.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/clock_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/clock_repair.log
+	$(CLOCK_SETTINGS) CORNERS=fast HOLD_BUFFER_PERCENT=40 INPUT_DB=$(@D)/7_2_clock_repair.odb OUTPUT_DB=$(@D)/7_3_hold_fast.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
+	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/7_3_hold_fast.odb OUTPUT_DB=$(@D)/7_4_clock_finish.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/clock_finish.tcl 2>&1 | grep -v STA-1212 > $(@D)/clock_finish.log
+	$(CLOCK_SETTINGS) CORNERS=fast INPUT_DB=$(@D)/7_4_clock_finish.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/corner_report.tcl 2>&1 | grep -v STA-1212 > $(@D)/corner_report.log
+	@mv $(@D)/7_4_clock_finish.odb $@
 	@cat $(@D)/timing.rpt
 
 $(GROUTE_DB): $(FLOW)/global_route.inputs
 	@rm -f $@ && mkdir -p $(@D)
-	$(ROUTE_SETTINGS) INPUT_DB=$(CLOCK_DB) STAGE_DIR=$(@D) \
+	$(ROUTE_SETTINGS) CORNERS=slow INPUT_DB=$(CLOCK_DB) STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/global_route.tcl 2>&1 | grep -v STA-1212 > $(@D)/global_route.log
 	@cat $(@D)/timing.rpt
 
@@ -194,9 +203,18 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	@rm -f $@ && mkdir -p $(@D)
 	INPUT_DB=$(DROUTE_DB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(OPENROAD) flow/extract_routes.tcl 2>&1 | grep -v STA-1212 > $(@D)/extract_routes.log
-	$(CLOCK_SETTINGS) INPUT_DB=$(DROUTE_DB) ROUTED_SPEF=$(@D)/routed.spef STAGE_DIR=$(@D) \
-	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
-	@grep -E '^(before repair|nets rerouted)' $(@D)/route_repair.log
+	$(CLOCK_SETTINGS) CORNERS=slow HOLD_BUFFER_PERCENT=20 INPUT_DB=$(DROUTE_DB) ROUTED_SPEF=$(@D)/routed.spef \
+	  CELLS_BEFORE=$(@D)/cells_before.txt OUTPUT_DB=$(@D)/10_1_repair_slow.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
+	$(CLOCK_SETTINGS) CORNERS=fast HOLD_BUFFER_PERCENT=20 INPUT_DB=$(@D)/10_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
+	  OUTPUT_DB=$(@D)/10_2_hold_fast.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
+	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/10_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	  CELLS_BEFORE=$(@D)/cells_before.txt OUTPUT_DB=$(@D)/10_3_reroute.odb STAGE_DIR=$(@D) DROUTE_END_ITER=$(DROUTE_END_ITER) \
+	  $(OPENROAD) flow/route_reroute.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_reroute.log
+	@mv $(@D)/10_3_reroute.odb $@
+	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|cells new|nets rerouted)' \
+	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/route_reroute.log
 
 $(FINAL_DB): $(FLOW)/final.inputs
 	@rm -f $@ && mkdir -p $(@D)

@@ -1,9 +1,11 @@
 # ============================================================================
-# clock_repair.tcl : timing repair at SS and FF after the tree
+# clock_repair.tcl : slew, setup and SS hold repair after the tree (SS view)
 # ============================================================================
 
 # A session with both corners loaded stops the tree builder on its dummy
-# loads (CTS-0118), so the repair runs in a session of its own.
+# loads (CTS-0118), so the repair runs in sessions of its own: this one with
+# the SS view (CORNERS=slow), hold_repair_fast.tcl with the FF view, and
+# clock_finish.tcl with the SS view again.
 source [file dirname [info script]]/open_corners.tcl
 
 set block      [ord::get_db_block]
@@ -14,32 +16,16 @@ set report_dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing_setup.tcl
 
-# ============================================================================
-# Repair
-# ============================================================================
-
 estimate_parasitics -placement
 set slack_before_repair [sta::worst_slack -max -corner slow]
+set handle [open $report_dir/setup_before.txt w]
+puts $handle $slack_before_repair
+close $handle
 
 repair_design
 repair_timing -setup -repair_tns 100
 # Most hold repair falls on scan paths between neighbouring flops on
 # different leaves. The default cap of 20% new buffers stopped it short.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+repair_hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose -report_file_name $report_dir/placement_check.json
-
-global_connect
-set legal_placement 1
-source [file dirname [info script]]/check_supply.tcl
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-estimate_parasitics -placement
-source [file dirname [info script]]/stage_report.tcl
-
-write_db $report_dir/7_clock_tree.odb
+write_db $::env(OUTPUT_DB)

@@ -1,5 +1,5 @@
 # ============================================================================
-# open_corners.tcl : previous checkpoint with SS and FF views
+# open_corners.tcl : previous checkpoint with the SS view, the FF view or both
 # ============================================================================
 
 source [file dirname [info script]]/libraries.tcl
@@ -8,14 +8,48 @@ suppress_message STA 1212
 
 set fast_libs [concat [stdcell_libs FF L] [stdcell_libs FF SL]]
 
-# Setup is repaired at SS and hold at both corners. The macros have one
-# typical view, which serves at both.
-define_corners slow fast
+# CORNERS names the views of the session: slow, fast or both. With both
+# loaded, OpenSTA gives axil_clk, the divided clock, the slow corner's
+# latency up to its divider at the fast corner and the fast corner's at the
+# slow one. On the Run 10 tree that read hold at -149.2 ps (SS) and
+# -120.5 ps (FF) on core_clk and axil_clk crossings, where sessions with one
+# corner each read -10.6 and -10.3 ps. Sign-off times one corner at a time,
+# so the repairs run in sessions of one corner each. The macros have one
+# typical view, which serves at both corners.
+set open_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+foreach corner $open_corners {
+  if {$corner ni {slow fast}} {
+    error "CORNERS holds '$corner'; it may name only slow and fast"
+  }
+}
+define_corners {*}$open_corners
 
 read_db $::env(INPUT_DB)
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
+if {"slow" in $open_corners} {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
 }
-foreach lib [concat $fast_libs $macro_libs] {
-  read_liberty -corner fast $lib
+if {"fast" in $open_corners} {
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# The hold buffers HB1xp67 to HB4xp67 fall under the platform's bar on
+# fractional drive strengths. Hold repair alone may use them: each gives
+# more delay for its area than BUFx2, and at FF the repair after the Run 10
+# tree needed 12,062 BUFx2 cells to close 10,204 endpoints.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+proc repair_hold {args} {
+  global hold_delay_cells
+  set cells [get_lib_cells $hold_delay_cells]
+  if {[llength $cells] == 0} {
+    error "no hold buffer cells match $hold_delay_cells"
+  }
+  unset_dont_use $cells
+  set status [catch {repair_timing -hold {*}$args} message options]
+  set_dont_use $cells
+  return -options $options $message
 }

@@ -1,0 +1,35 @@
+# ============================================================================
+# hold_repair_fast.tcl : hold repair with the FF view alone
+# ============================================================================
+
+# Run with CORNERS=fast, after the SS session of the stage. Setup is seen
+# here only at FF; the SS session that follows repairs setup again without
+# removing buffers.
+source [file dirname [info script]]/open_corners.tcl
+
+set block      [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing_setup.tcl
+
+# Placement parasitics after the tree, or the SPEF of the routed database
+if {[info exists ::env(ROUTED_SPEF)]} {
+  read_spef -corner fast $::env(ROUTED_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+puts [format "before FF hold repair: hold %.1f ps, %d endpoints" \
+  [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
+# The cap is the stage's; reaching it ends the repair, not the stage.
+if {[catch {repair_hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer cap: $message"
+}
+puts [format "after FF hold repair: hold %.1f ps, %d endpoints" \
+  [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
+
+write_db $::env(OUTPUT_DB)
