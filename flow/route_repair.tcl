@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Run with CORNERS=slow. hold_repair_fast.tcl then repairs hold with the FF
-# view alone, and route_reroute.tcl legalizes and reroutes what changed.
+# view alone, setup_after_hold.tcl repairs setup at SS again and writes what
+# the three sessions changed, and route_reroute.tcl applies that to the
+# routed database, legalizes and reroutes.
 source [file dirname [info script]]/open_corners.tcl
 
 set block      [ord::get_db_block]
@@ -23,13 +25,10 @@ read_spef -corner slow $::env(ROUTED_SPEF)
 puts [format "before repair: setup %.1f ps at SS, hold %.1f ps at SS" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow]]
 
-# Each cell's place and master before the repair, so that route_reroute.tcl
-# can find the nets of new, resized and moved cells
-set handle [open $::env(CELLS_BEFORE) w]
-foreach inst [$block getInsts] {
-  puts $handle [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-close $handle
+# The cells and their connections on the routed database, against which
+# setup_after_hold.tcl writes the changes of the three repair sessions
+source [file dirname [info script]]/netlist_diff.tcl
+netlist_state_write $block $::env(NETLIST_STATE)
 
 # ============================================================================
 # Repair
@@ -37,7 +36,6 @@ close $handle
 
 # Slew and capacitance first: Run 07 left 91 pins over the 320 ps slew
 # limit at SS on its extracted routes.
-remove_fillers
 repair_design
 repair_timing -setup -repair_tns 100
 # On Run 08's routed database the repair reached a cap of 10% new buffers

@@ -1,46 +1,52 @@
 # ============================================================================
-# route_reroute.tcl : setup after the FF hold repair, legalization of the
-# changed cells and rerouting of their nets
+# route_reroute.tcl : the repairs applied to the routed database, the
+# changed cells legalized and their nets rerouted
 # ============================================================================
 
-# Run with CORNERS=slow after route_repair.tcl and hold_repair_fast.tcl.
-source [file dirname [info script]]/open_corners.tcl
+# The incremental global router reroutes only nets that are made, or whose
+# pins move, while it watches. The repairs ran in sessions of one corner
+# each, so their changes are applied here, to the routed database, after the
+# router has started.
+source [file dirname [info script]]/open_stage.tcl
+source [file dirname [info script]]/netlist_diff.tcl
 
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
-set ::clock_tree_built 1
-source [file dirname [info script]]/timing_setup.tcl
+remove_fillers
+global_route -start_incremental
+set touched [dict create]
+foreach net [netlist_diff_apply $block $::env(NETLIST_DIFF)] {
+  dict set touched [$net getName] $net
+}
+global_connect
+netlist_state_check $block $::env(NETLIST_DIFF).expected
 
-read_spef -corner slow $::env(ROUTED_SPEF)
-
-# Hold buffers placed with the FF view can fall on paths that bind at SS.
-# Buffer removal would undo the FF repair, which this session cannot see.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-puts [format "after setup repair: setup %.1f ps at SS, hold %.1f ps at SS" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow]]
-
-# Each cell's place and master on the routed database
-set before [dict create]
-set handle [open $::env(CELLS_BEFORE)]
+# Cells that the diff makes, resizes or moves
+set changed [dict create]
+set handle [open $::env(NETLIST_DIFF)]
 while {[gets $handle line] >= 0} {
-  lassign $line name x y master
-  dict set before $name [list $x $y $master]
+  if {[lindex $line 0] in {A R M}} {
+    dict set changed [lindex $line 1] [lindex $line 0]
+  }
 }
 close $handle
-if {[dict size $before] == 0} {
-  error "no cells read from $::env(CELLS_BEFORE)"
+set counts [dict create A 0 R 0 M 0]
+foreach kind [dict values $changed] {
+  dict incr counts $kind
 }
+puts "cells new, resized and moved by the repairs: [dict get $counts A], [dict get $counts R], [dict get $counts M]"
 
-# Only new and resized cells move in legalization: the others are locked
-# around it, so that their routes stand. On Run 08's routed database the
+# Only the changed cells move in legalization: the others are locked around
+# it, so that their routes stand. On Run 08's routed database the
 # legalization moved every cell it could, and 26,296 nets lost their wires.
 set locked {}
+set place_before [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $changed $name]} {
+    dict set place_before $name [$inst getLocation]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -50,53 +56,32 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-set touched [dict create]
-set changed [dict create new 0 moved 0 resized 0]
-foreach inst [$block getInsts] {
-  set name  [$inst getName]
-  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before $name]} {
-    dict incr changed new
-  } elseif {[dict get $before $name] eq $state} {
-    continue
-  } elseif {[lindex [dict get $before $name] 2] ne [lindex $state 2]} {
-    dict incr changed resized
-  } else {
-    dict incr changed moved
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+set legalized 0
+dict for {name location} $place_before {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location} {
+    incr legalized
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
-puts "cells new, resized and moved: [dict get $changed new], [dict get $changed resized], [dict get $changed moved]"
+puts "changed cells moved again by legalization: $legalized"
 puts "nets rerouted: [dict size $touched]"
 
-# The nets of changed cells lose their wires. The repairs ran in earlier
-# sessions, so the incremental router has not seen them: each pin of a
-# touched net is connected again after the router starts, which marks the
-# net for rerouting. The router keeps the wires of untouched nets.
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# The router takes the wires of the nets that it reroutes. Every touched net
+# must have guides now, or detailed routing leaves it open.
+set unguided 0
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-global_route -start_incremental
-foreach net [dict values $touched] {
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-
-# Every touched net must have guides now, or detailed routing leaves it open.
-set unguided 0
-foreach net [dict values $touched] {
   if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
     incr unguided
   }
