@@ -1,0 +1,33 @@
+# ============================================================================
+# hold_views.tcl : hold and setup of a placed database, with both corners
+# loaded in one session or one corner alone
+# ============================================================================
+
+# Usage: MODE=slow|fast|both INPUT_DB=... SDC_FILE=constraints/func.sdc \
+#   openroad -exit -no_init scripts/hold_views.tcl
+# With both corners loaded, OpenSTA mixes the corners' latencies of the
+# divided axil_clk; this report shows by how much on a given database.
+set flow_dir [file dirname [info script]]/../flow
+source $flow_dir/libraries.tcl
+suppress_message STA 1212
+set fast_libs [concat [stdcell_libs FF L] [stdcell_libs FF SL]]
+set mode $::env(MODE)
+switch -- $mode {
+  both    { set corners {slow fast} }
+  slow    { set corners {slow} }
+  fast    { set corners {fast} }
+  default { error "MODE must be slow, fast or both, not '$mode'" }
+}
+define_corners {*}$corners
+read_db $::env(INPUT_DB)
+if {"slow" in $corners} { foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib } }
+if {"fast" in $corners} { foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib } }
+set ::clock_tree_built 1
+source $flow_dir/timing_setup.tcl
+estimate_parasitics -placement
+foreach corner $corners {
+  puts [format "MODE %s corner %s: hold wns %.1f ps, setup wns %.1f ps" $mode $corner \
+    [sta::worst_slack -min -corner $corner] [sta::worst_slack -max -corner $corner]]
+}
+puts "MODE $mode hold violators: [sta::endpoint_violation_count min]  setup violators: [sta::endpoint_violation_count max]"
+report_checks -path_delay min -group_path_count 3 -format end
