@@ -116,8 +116,8 @@ and the commit it ran on, and planned means that it has not been made yet.
        and a cache macro at the north edge (section 5.2).
      - floorplan check on the globally placed database, in ``make ci``;
        sign-off ``macros`` and ``placement`` on the routed database
-     - passes (``make ci`` at 69aeb03; sign-off ``macros`` and ``placement``
-       on the routed database of Run 07)
+     - passes (``make ci`` at 6454514; sign-off ``macros`` and ``placement``
+       on the routed database of Run 10)
    * - 7
      - A registered ready repeats beats or halves the port rate
      - If ``media0_ready`` only enters a flip-flop, the head register changes
@@ -132,9 +132,11 @@ and the commit it ran on, and planned means that it has not been made yet.
      - bench passes. Media ready slack fell to 7.0 ps at the first tree
        (Run 06), through the head register's clock gate, and rose to
        149.7 ps with the head registers off the gates (Run 07, global
-       route). On the routed databases of Runs 07 and 08 with sign-off's SS
-       parasitics, every port path has at least 140 ps; in Run 08 the least
-       is 165.4 ps, on the media inputs
+       route). On the routed databases of Runs 07, 08 and 10 with sign-off's
+       SS parasitics, every port path of the B0 budgets has at least 140 ps;
+       in Run 10 the least is 173.0 ps, on the media inputs. The same check
+       reads the AXI4-Lite inputs at +651.5 ps where sign-off reads -29.9 ps
+       from ``axil_rst_n``, so its figures for those ports are not trusted
    * - 8
      - A port accepts a transfer in the first cycle of reset
      - In the cycle in which the reset pipeline asserts, ``ingress_ready``,
@@ -158,16 +160,17 @@ and the commit it ran on, and planned means that it has not been made yet.
        first tree is checked against the insertion delay and skew targets
        (section 6).
      - ``scripts/check_targets.tcl`` on the tree (Runs 06 and 07), and on
-       the routed databases with sign-off's SS parasitics (Runs 07 and 08);
-       sign-off ``clocks``
+       the routed databases with sign-off's SS parasitics (Runs 07, 08 and
+       10); sign-off ``clocks``
      - fails. The builder puts the clock gates on its macro tree and pads
        the register tree with delay buffers to their subtrees' latency. On
-       the routed database of Run 08, core_clk insertion is 462.1 ps at most
-       (mean 400.7 ps) and skew 117.7 ps, against 350 and 80 ps; axil_clk
-       352.5 ps and 15.6 ps pass, and every port register lies within 47 ps
-       of the mean arrival (47 of 1,080 did not in Run 07). Delay in front of
-       early clock gates took the register skew from 116 to 61 ps on the
-       Run 09 placement; no routed run has used it yet
+       the routed database of Run 10, with the delay in front of early clock
+       gates that took the register skew from 116 to 61 ps on the Run 09
+       placement, core_clk insertion is 519.3 ps at most (mean 449.6 ps) and
+       skew 133.8 ps, against 350 and 80 ps; axil_clk insertion is 422.0 ps
+       against 420 and its skew 37.1 ps passes. 311 of 1,080 core_clk port
+       registers lie more than 47 ps from the mean arrival at SS (none in
+       Run 08)
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin
@@ -177,11 +180,11 @@ and the commit it ran on, and planned means that it has not been made yet.
        the block, and the feed points are handed over (section 7.7).
      - sign-off ``ir`` with the bump sites of Specification, Table 11, as
        power sources
-     - fails on the routed databases of Runs 07 and 08: 5.3% on VDD and
-       4.8% on VSS at a register file, where the pre-route estimate had read
-       2.5% (Run 06). With the grid of section 5.5 built again on a copy of
-       the Run 07 database, sign-off's ``ir`` read 1.8% and 2.3% (Run 09
-       record); the full flow has not yet run with that grid
+     - passes on the routed database of Run 10, the first full run with the
+       grid of section 5.5: 1.82% on VDD and 2.29% on VSS, at the register
+       file ``u_sequence_unit.u_state0``. Runs 07 and 08, with the older
+       grid, read 5.3% and 4.8%. The figures are estimates, since the SRAM
+       power is assumed
    * - 11
      - A late fill after a core reset serves another page
      - A miss is sent and the core is reset before its fill returns. The next

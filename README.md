@@ -11,36 +11,49 @@ counters sit behind AXI4-Lite. The block is laid out flat in ASAP7 at 1.06 GHz
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture shows the routed block of Run 08 (commit ec9ad5c, `make picture
-PICTURE_DB=...`): the ten macros in grey, flip-flops coloured by unit (parser
-blue, splitter red, media queues green, payload buffer orange, AXI4-Lite
-yellow, completion pink), and other cells in light grey. Ingress enters on the
-west edge and the media ports leave on the east edge.
+The picture shows the routed block of Run 10 (commit 2290691, `make picture
+PICTURE_DB=...` on its final database): the ten macros in grey, flip-flops
+coloured by unit (parser blue, splitter red, media queues green, payload
+buffer orange, AXI4-Lite yellow, completion pink), and other cells in light
+grey. Ingress enters on the west edge and the media ports leave on the east
+edge.
 
 ## Status
 
 This is the A0 netlist taken through scan, the clock tree, routing and GDS,
-and judged by the full `signoff run` in both modes at SS, TT and FF: Run 07
-with detailed routing started by hand, and Run 08 through `make` to detailed
-routing at commit ec9ad5c. The block is **not signed off**. Every item that failed in Run 08
-stands in `signoff/pending` with its figure and cause. The RTL is frozen at
-commit 69aeb03; after it, an RTL change needs a reason from a report, a review
-or a failing test. One change has been made since, at commit 2290691: the
-divider samples `axil_rst_n` only between `axil_clk` edges, with a multicycle
-hold on that path, because Run 08 read setup +16.6 ps and hold -80.4 ps at SS
-on the one endpoint `u_clock_reset.axil_reset_sampled_reg/D`, a window that
-no repair can open. The specification lists it under its freeze.
+and judged by the full `signoff run` in both modes at SS, TT and FF. The
+latest judged run is Run 10: `make signoff` on a clean clone of commit
+2290691 through detailed routing at 14 threads, then, for time, the final
+stage, the stream and the full sign-off run by hand on the routed database,
+without the route repair stage. The block is **not signed off**: the run
+ended SIGNOFF FAIL, on `ir` only because its pending row no longer had
+anything to cover, with `slack`, `electrical`, `clocks`, `routing` and
+`lvs` open. Every item that failed stands in `signoff/pending` with its
+Run 10 figure and cause, and the `ir` row is gone.
+
+The RTL is frozen at commit 69aeb03; after it, an RTL change needs a reason
+from a report, a review or a failing test. One change has been made since,
+at commit 2290691: the divider samples `axil_rst_n` only between `axil_clk`
+edges, with a multicycle hold on that path, because Run 08 read setup
++16.6 ps and hold -80.4 ps at SS on the one endpoint
+`u_clock_reset.axil_reset_sampled_reg/D`, a window that no repair can open.
+The specification lists it under its freeze. In Run 10 that endpoint meets
+hold but misses setup by 29.9 ps at SS (see Open items).
 
 The block is flat, so the flat timing across a hierarchy that the specification
 asks of hierarchical designs does not apply.
 
-After Run 08 the flow gained a new supply grid (867e245), delay in front of
-early clock gates (9c2deed) and a per-layer routing adjustment (8d0f57f). Run
-09 took them to global routing, and the grid was judged by sign-off's `ir` on
-copies of the Run 07 database. No full run has judged them yet. The route
-repair stage that commit ec9ad5c put in the chain stopped on its buffer cap
-(RSZ-0060) in Run 08, so that run was judged as routed, with its final stage
-run by hand; the stage now ends the repair at the cap and goes on.
+After Run 10 the repairs changed (commits e1aa40c and b32fba9). With both
+corners loaded in one session, OpenSTA gives the divided `axil_clk` the slow
+corner's latency at the fast corner and the reverse, so the repair after the
+tree chased hold misses that sign-off, one corner at a time, does not see,
+and left real ones: on the Run 10 tree, -76.7 ps at SS and -53.1 ps at FF,
+read one corner at a time. The repairs now run in sessions of one corner
+each, hold repair may use the HB delay cells, and the route repair carries
+its changes to the routed database as a netlist diff with a netlist and a
+guide check. Run 11 took the new repair after the tree to global routing:
+hold +2.4 ps at SS and -15.8 ps at FF (2 SRAM address pins) after the tree,
+with 5,545 hold buffers against 12,073. No full run has used these commits.
 
 The targets of the specification against what has been measured are given
 below. Each figure names its run. SRAM timing and power rest on the kit's
@@ -49,30 +62,30 @@ power and drop figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress rate, workload run | at least 271 Gb/s | 271.5 Gb/s | sign-off `bench`, Run 08 |
-| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench`, Run 08 |
-| Cells | about 50,000 | 46,239 flat after synthesis, 62,513 placed with the tree and hold buffers | Run 08 |
-| Die aspect ratio | 1.58 to 1.62 | 1.600 (231.552 x 144.720 um) | Run 08 |
-| Starting utilization | 54% | 52.2% at the floorplan, 57.5% routed | Run 08 |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | +16.6 ps (TT +30.8, FF +37.9) | sign-off, Run 08 |
-| Hold at SS and FF | no negative slack | -80.4 ps at SS (414 endpoints), -52.2 ps at FF (1,381 endpoints) | sign-off, Run 08 |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 462.1 ps and 352.5 ps at most (mean 400.7 ps and 343.3 ps) | `check_targets.tcl`, sign-off SS parasitics, Run 08 |
-| Skew | 80 ps | 117.7 ps core_clk, 15.6 ps axil_clk; 61 ps on placement parasitics with the gate balance | Run 08; Run 09 |
-| Port registers from the mean arrival | 47 ps | within 47 ps | sign-off `clocks`, Run 08 |
-| Clock pin slew at TT | 60 ps | 61.8 ps, 4 pins over | sign-off `clocks`, Run 08 |
-| Port-path setup slack for B0 | at least 140 ps | 165.4 ps or more (media inputs the least) | `check_targets.tcl`, sign-off SS parasitics, Run 08 |
-| SLVT share | at most 28% | 5.6% | Run 08 |
-| Global routing overflow | none | none, 22.0% usage | Run 08 |
-| Detailed routing | clean | 23 markers, 4 shorts after four passes | sign-off `routing`, Run 08 |
-| DRC | clean | 0 judged markers on 72 of 360 windows | sign-off `drc`, Run 08 |
-| LVS | clean | 4 shorts | sign-off `lvs`, Run 08 |
-| Power, workload at 943 ps | no target | 95.7 mW, of which 75.7 mW macros | sign-off `power`, Run 08 |
-| Static IR drop at the bump sites | 3% a rail | 5.31% VDD, 4.77% VSS; 1.82% and 2.33% with the grid of 867e245 on a copy of Run 07 | sign-off `ir`, Run 08; Run 09 record |
-| Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, Run 08 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants`, Run 08 |
-| Bench on both netlists, random and all-ones starts | passes | 24 of 24 | sign-off `gatesim`, Run 08 |
-| Scan shift, every chain | passes | 8 chains of 1,471 or 1,472 flip-flops | `make scan-shift` on the Run 08 database |
-| No control output unknown after reset | passes | 18 outputs known for 320 cycles | `make four-state` on the Run 08 database |
+| Ingress rate, workload run | at least 271 Gb/s | 271.5 Gb/s | sign-off `bench`, Run 10 |
+| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench`, Run 10 |
+| Cells | about 50,000 | 45,821 flat after synthesis, 61,473 placed with the tree and hold buffers | Run 10 |
+| Die aspect ratio | 1.58 to 1.62 | 1.600 (231.552 x 144.720 um) | sign-off `goals`, Run 10 |
+| Starting utilization | 54% | 52.2% at the floorplan (Run 08), 57.9% routed | `check_targets.tcl`, Run 10 |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | -29.9 ps at SS on `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D` (2 endpoints), -8.9 ps at TT, +3.0 ps at FF | sign-off, Run 10 |
+| Hold at SS and FF | no negative slack | -89.1 ps at SS (849 endpoints), -72.0 ps at FF (1,234 endpoints), as routed without route repair | sign-off, Run 10 |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 519.3 ps and 422.0 ps at most (mean 449.6 ps and 398.2 ps) | `check_targets.tcl`, sign-off SS parasitics, Run 10 |
+| Skew | 80 ps | 133.8 ps core_clk, 37.1 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics, Run 10 |
+| Port registers from the mean arrival | 47 ps | core_clk 61.4 ps at SS, 311 of 1,080 over; axil_clk 23.9 ps | sign-off `clocks`, Run 10 |
+| Clock pin slew at TT | 60 ps | 58.2 ps | sign-off `clocks`, Run 10 |
+| Port-path setup slack for B0 | at least 140 ps | 173.0 ps or more (media inputs the least) | `check_targets.tcl`, sign-off SS parasitics, Run 10 |
+| SLVT share | at most 28% | 7.1% | `check_targets.tcl`, Run 10 |
+| Global routing overflow | none | none, 23.6% usage | Run 10 |
+| Detailed routing | clean | 19 markers, 5 shorts after four passes | sign-off `routing`, Run 10 |
+| DRC | clean | 0 judged markers on 72 of 360 windows | sign-off `drc`, Run 10 |
+| LVS | clean | 4 shorts | sign-off `lvs`, Run 10 |
+| Power, workload at 943 ps | no target | 95.8 mW, of which 75.7 mW macros | sign-off `power`, Run 10 |
+| Static IR drop at the bump sites | 3% a rail | 1.82% VDD, 2.29% VSS | sign-off `ir`, Run 10 |
+| Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, Run 10 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants`, Run 10 |
+| Bench on both netlists, random and all-ones starts | passes | 24 of 24 | sign-off `gatesim`, Run 10 |
+| Scan shift, every chain | passes | 8 chains of 1,471 or 1,472 flip-flops | `make scan-shift` on the Run 10 database |
+| No control output unknown after reset | passes | 18 outputs known for 320 cycles | `make four-state` on the Run 10 database |
 
 ## Tools
 
@@ -92,8 +105,8 @@ make ci
 lock,design,bench,coverage,mutants`, the unit benches, the flow through global
 placement with its own checks, the floorplan and scan check with its planted
 faults, and `signoff run --early` on the placed database. On a clean clone
-it took 27 minutes on 15 cores shared with a detailed routing run (commit
-9c2deed), and about 15 minutes alone (commit 69aeb03).
+it took 12 minutes on 15 cores shared with a detailed routing run (commit
+6454514), and about 15 minutes alone (commit 69aeb03).
 
 Other targets:
 
@@ -101,7 +114,7 @@ Other targets:
 |---|---|
 | `make flow` | synthesis, scan, floorplan, power grid, global and detailed placement |
 | `make clock-tree`, `global-route`, `detail-route`, `final`, `gds` | the later stages, each from the one before |
-| `make route-repair` | slew, setup and hold repair on the extracted routes, then rerouting of the touched nets; the final stage starts from it |
+| `make route-repair` | slew, setup and hold repair on the extracted routes in sessions of one corner each, the changes applied to the routed database as a netlist diff, then rerouting of the touched nets; the final stage starts from it |
 | `make signoff` | every stage from a clean checkout to GDS, the full `signoff run`, then the own checks |
 | `make targets` | utilization, SLVT share, insertion delay and skew of each clock, and port-path slack against the B0 margin |
 | `make scan-shift` | a gate-level shift through every scan chain |
@@ -118,42 +131,45 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
-- **Not signed off.** Run 08 failed `slack`, `electrical`, `clocks`,
-  `routing`, `lvs` and `ir`; each stands in `signoff/pending` with its figure
-  and cause. The changes made since (grid, gate balance, routing layers, route
-  repair in the chain) have not been through a full run.
-- **Hold.** The repair after the tree stops on the path from `axil_rst_n` to
-  `u_clock_reset.axil_reset_sampled_reg`, which the flow's session, with both
-  corners loaded, reads 194 ps short because the divided clock takes the slow
-  corner's latency at the fast one. Sign-off reads it at -80.4 ps at SS. The
-  rest are mostly scan shift inputs between branches of the tree. Route repair
-  on Run 08's routed database inserted 6,774 hold buffers, which took the
-  flow's total hold miss from 13.7 to 2.4 ns, and then stopped the stage at its
-  cap of 10% new buffers. Run again with the cap at 20%, the hold repair's log
-  counted 1,262 inserted buffers with 0.37 ns left, but the database gained
-  9,978 cells (9,973 BUFx2 in LVT, 5 in SLVT), a difference that has not been
-  traced. Its legalization then moved neighbours, and 26,296 nets were cleared
-  for rerouting; with the unchanged cells locked during legalization (commit
-  4ced421), a run of the stage on the same database, stopped before
-  rerouting, moved no old cell and cleared 18,389 nets. The reset path itself
-  has an RTL and SDC fix (commit 2290691) that no layout had used before Run 10.
-  Hold repair with one corner loaded has not been tried.
-- **Clock tree.** core_clk misses its insertion delay (462.1 ps against 350)
-  and skew (117.7 ps against 80) targets on the routed database (Run 08). The
-  builder puts the clock gates on its macro tree and pads the register tree to
-  their subtrees. `flow/clock_balance.tcl` cut the register skew from 116 to
-  61 ps on the Run 09 placement, but the latest branch, 13 levels deep, still
-  sets the insertion delay.
-- **Detailed routing** stops after four passes, which took 2 hours 43 minutes at
-  12 threads and left 25 violations, 4 of them shorts (Run 08). The per-layer
-  adjustment moved 40% of M2's wire up in Run 09's global route; its effect on
-  detailed routing is not measured.
-- **Drop.** The grid of Run 08 read 5.3% at the bump sites. The grid now in the
-  flow read 1.8% and 2.3% on a copy of the Run 07 database, not on a run of its
-  own.
+- **Not signed off.** Run 10 left `slack`, `electrical`, `clocks`,
+  `routing` and `lvs` open; each stands in `signoff/pending` with its figure
+  and cause. The one-corner repairs of commits e1aa40c and b32fba9 have not
+  been through a full run; the next release run is `make signoff` at the head.
+- **Hold.** Run 10 was judged as routed, without route repair: -89.1 ps at SS
+  (849 endpoints) and -72.0 ps at FF (1,234), mostly scan shift inputs
+  between branches of the tree. Its repair after the tree loaded both
+  corners and left -76.7 ps at SS and -53.1 ps at FF, read one corner at a
+  time. The one-corner repair closed hold after the same tree to +2.4 ps at SS
+  and -15.8 ps at FF (two address pins of the SRAM
+  `u_address_translator.u_way0.u_mem`), in Run 11.
+- **The reset sampling endpoint misses setup.** After the RTL change of
+  commit 2290691, `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D`
+  meets hold but misses setup by 29.9 ps at SS and 8.9 ps at TT (Run 10). The
+  input budget of `axil_rst_n` (848.7 ps) leaves 94 ps of the cycle to this
+  `core_clk` register, through an input buffer, an inverter and the AO21 of
+  the load enable. No repair has been tried on it yet.
+- **`check_targets.tcl` misses a path.** Its AXI4-Lite inputs read +651.5 ps
+  at the worst, although its port list `axil_*` takes in `axil_rst_n`, which
+  sign-off reads at -29.9 ps. Why has not been traced; until it is, the
+  check's AXI4-Lite and reset figures are not to be trusted.
+- **Clock tree.** core_clk misses its insertion delay (519.3 ps against 350)
+  and skew (133.8 ps against 80), and axil_clk its insertion delay (422.0 ps
+  against 420), on the routed database with sign-off's SS parasitics
+  (Run 10). The builder puts the clock gates on its macro tree and pads the
+  register tree to their subtrees. `flow/clock_balance.tcl` cut the register
+  skew from 116 to 61 ps on the Run 09 placement, but the routed Run 10
+  database reads 133.8 ps. The core_clk port registers spread 61.4 ps from the
+  mean arrival at SS against 47 ps (311 of 1,080), which Run 08 met; the
+  cause has not been traced.
+- **Detailed routing** stops after four passes, which took 2 hours 34 minutes
+  at 14 threads and left 20 violations, 5 of them shorts (Run 10), against
+  2 hours 43 minutes and 25 at 12 threads in Run 08. The per-layer adjustment
+  of commit 8d0f57f changed little there.
+- **Slew.** 25 data pins exceed 320 ps at SS on the routed database (worst
+  374.5 ps), left for the route repair, which Run 10 did not run.
 - **Utilization** starts at 52.2% rather than 54%, because the macro band sets
-  the core's height at 1.6:1. The flat netlist is 46,239 cells, 7.5% short of
-  the planned 50,000 at the deepest accepted media queue.
+  the core's height at 1.6:1. The flat netlist is 45,821 cells (Run 10), 8.4%
+  short of the planned 50,000 at the deepest accepted media queue.
 - **One mutant survives**, a stage T write pointer bit
   (`request_splitter.sv:431`). It changes no output for any input, since the
   comparison it feeds has the same result for every pointer value, but
