@@ -28,4 +28,6 @@ count of judged markers of its ``drc`` check.
    07   69aeb03   sign-off         +5.3     0.0      1,356   0          23     9,293      07_first_routing
    08   ec9ad5c   sign-off         +16.6    0.0      1,381   0          0      9,205      08_full_pass
    09   8d0f57f   global route     -2.2     -6.7     \-      0          \-     \-         09_grid_and_balance
+   10   2290691   sign-off         -29.9    -59      1,234   0          0      9,346      10_full_pass_rtl_fix
+   11   e1aa40c   global route     -90.1    -27,413  \-      0          \-     \-         11_hold_by_corner
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

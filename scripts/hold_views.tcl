@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Usage: MODE=slow|fast|both INPUT_DB=... SDC_FILE=constraints/func.sdc \
-#   openroad -exit -no_init scripts/hold_views.tcl
+#   [SPEF=routed.spef] openroad -exit -no_init scripts/hold_views.tcl
+# Without SPEF the parasitics are estimated from the placement.
 # With both corners loaded, OpenSTA mixes the corners' latencies of the
 # divided axil_clk; this report shows by how much on a given database.
 set flow_dir [file dirname [info script]]/../flow
@@ -24,7 +25,13 @@ if {"slow" in $corners} { foreach lib [concat $slow_libs $macro_libs] { read_lib
 if {"fast" in $corners} { foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib } }
 set ::clock_tree_built 1
 source $flow_dir/timing_setup.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 foreach corner $corners {
   puts [format "MODE %s corner %s: hold wns %.1f ps, setup wns %.1f ps" $mode $corner \
     [sta::worst_slack -min -corner $corner] [sta::worst_slack -max -corner $corner]]
