@@ -14,7 +14,7 @@ and the RTL change after the freeze (the divider's sample of ``axil_rst_n``).
 Every stage from synthesis to detailed routing ran through ``make`` at 14
 threads. When detailed routing ended, ``make`` was stopped before its route
 repair stage, which would have taken the run past the time left for it, and
-the final stage, the stream and the full ``signoff run`` were run by hand on
+the final stage, the stream and the full ``signoff run`` were run outside ``make`` on
 the routed database, with the scripts and settings of that commit. The judged
 database therefore has no repair after routing.
 
@@ -170,5 +170,5 @@ was removed, and the other rows carry Run 10's figures.
 Route repair on this database
 =============================
 
-The route repair of commit b32fba9 was run by hand on this routed database,
+The route repair of commit b32fba9 was run outside ``make`` on this routed database,
 at 4 threads, while the sign-off ran. The Run 11 record gives its figures.

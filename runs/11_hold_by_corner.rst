@@ -123,7 +123,7 @@ before the router started, 476 nets had no guides and the guide check
 stopped the stage; with one connection left out of the diff, the netlist
 check stopped it.
 
-The new route repair was then run by hand on Run 10's routed database, with
+The new route repair was then run outside ``make`` on Run 10's routed database, with
 that database's SPEF extracted by ``flow/extract_routes.tcl``, the repair
 sessions at 4 threads and the reroute at 14, while Run 10's sign-off ran.
 Figures are the flow's, with the 140 ps B0 margin on the port budgets:

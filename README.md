@@ -24,7 +24,7 @@ This is the A0 netlist taken through scan, the clock tree, routing and GDS,
 and judged by the full `signoff run` in both modes at SS, TT and FF. The
 latest judged run is Run 10: `make signoff` on a clean clone of commit
 2290691 through detailed routing at 14 threads, then, for time, the final
-stage, the stream and the full sign-off run by hand on the routed database,
+stage, the stream and the full sign-off run outside `make` on the routed database,
 without the route repair stage. The block is **not signed off**: the run
 ended SIGNOFF FAIL, on `ir` only because its pending row no longer had
 anything to cover, with `slack`, `electrical`, `clocks`, `routing` and
@@ -141,7 +141,10 @@ copy of the database and requires the check to fail on it.
   corners and left -76.7 ps at SS and -53.1 ps at FF, read one corner at a
   time. The one-corner repair closed hold after the same tree to +2.4 ps at SS
   and -15.8 ps at FF (two address pins of the SRAM
-  `u_address_translator.u_way0.u_mem`), in Run 11.
+  `u_address_translator.u_way0.u_mem`), in Run 11. The new route repair,
+  run on Run 10's routed database, closed hold at both corners in the flow's
+  view with 5,066 buffers and applied its changes cleanly, but its detailed
+  routing had not ended when the Run 11 record was written.
 - **The reset sampling endpoint misses setup.** After the RTL change of
   commit 2290691, `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D`
   meets hold but misses setup by 29.9 ps at SS and 8.9 ps at TT (Run 10). The
