@@ -44,11 +44,11 @@ The block is flat, so the flat timing across a hierarchy that the specification
 asks of hierarchical designs does not apply.
 
 After Run 10 the repairs changed (commits e1aa40c and b32fba9). With both
-corners loaded in one session, OpenSTA gives the divided `axil_clk` the slow
+corners loaded in one OpenROAD session, OpenSTA gives the divided `axil_clk` the slow
 corner's latency at the fast corner and the reverse, so the repair after the
 tree chased hold misses that sign-off, one corner at a time, does not see,
 and left real ones: on the Run 10 tree, -76.7 ps at SS and -53.1 ps at FF,
-read one corner at a time. The repairs now run in sessions of one corner
+read one corner at a time. The repairs now run in OpenROAD sessions of one corner
 each, hold repair may use the HB delay cells, and the route repair carries
 its changes to the routed database as a netlist diff with a netlist and a
 guide check. Run 11 took the new repair after the tree to global routing:
