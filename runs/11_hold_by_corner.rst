@@ -150,7 +150,10 @@ the same extracted SPEF, ``scripts/hold_views.tcl`` read -72.0 ps of hold at
 FF (1,241 endpoints) and -89.1 ps at SS (883), where sign-off read -72.0 ps
 (1,234) and -89.1 ps (849). The repair sessions see only 4 pins over the slew
 limit where sign-off counted 25 over 320 ps; that difference has not been
-traced. Detailed routing of the reroute was still in its first pass (20%
-after 13 minutes at 14 threads) when this record was written, so no routed
-and repaired database has been judged, and the time that the reroute takes
-is not yet known.
+traced. The reroute's global routing took under three minutes. Its detailed
+routing, although it had only the 10,192 nets to route, ran its first pass
+over the whole die: 45.8 minutes at 14 threads (peak 29.6 GB), leaving 5,161
+violations, about as long as a first pass of the full routing. Its second
+pass was running when this record was written, so no routed and repaired
+database has been judged. A route repair through ``make`` should therefore be
+counted at about an hour and a half after detailed routing.

@@ -143,8 +143,10 @@ copy of the database and requires the check to fail on it.
   and -15.8 ps at FF (two address pins of the SRAM
   `u_address_translator.u_way0.u_mem`), in Run 11. The new route repair,
   run on Run 10's routed database, closed hold at both corners in the flow's
-  view with 5,066 buffers and applied its changes cleanly, but its detailed
-  routing had not ended when the Run 11 record was written.
+  view with 5,066 buffers and applied its changes cleanly; its detailed
+  routing of the 10,192 rerouted nets took 45.8 minutes for its first pass
+  (5,161 violations left) and had not ended when the Run 11 record was
+  written.
 - **The reset sampling endpoint misses setup.** After the RTL change of
   commit 2290691, `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D`
   meets hold but misses setup by 29.9 ps at SS and 8.9 ps at TT (Run 10). The
