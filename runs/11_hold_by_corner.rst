@@ -155,5 +155,7 @@ routing, although it had only the 10,192 nets to route, ran its first pass
 over the whole die: 45.8 minutes at 14 threads (peak 29.6 GB), leaving 5,161
 violations, about as long as a first pass of the full routing. Its second
 pass was running when this record was written, so no routed and repaired
-database has been judged. A route repair through ``make`` should therefore be
-counted at about an hour and a half after detailed routing.
+database has been judged. A route repair through ``make`` therefore takes
+over an hour after detailed routing: about 10 minutes of extraction and
+repair sessions and 46 minutes of the first routing pass, before the later
+passes.
