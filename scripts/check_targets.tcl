@@ -346,7 +346,9 @@ foreach {interface side patterns margin} $port_paths {
     result $name none ">=$margin" FAIL
     continue
   }
-  set slack [get_property [lindex $paths 0] slack]
+  # One path comes back for each path group (capturing clock), in the
+  # groups' order, so the worst is the least slack over all of them.
+  set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
   result $name [format %.1f $slack] ">=$margin" [expr {$slack >= $margin ? "PASS" : "FAIL"}]
 }
 

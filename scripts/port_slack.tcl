@@ -48,7 +48,9 @@ foreach {name patterns margin_ps} $interfaces {
       incr failures
       continue
     }
-    set slack [get_property [lindex $paths 0] slack]
+    # One path comes back for each path group (capturing clock), in the
+    # groups' order, so the worst is the least slack over all of them.
+    set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
     set verdict [expr {$slack >= $margin_ps ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
       incr failures
