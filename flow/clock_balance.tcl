@@ -148,3 +148,44 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {$inserted == 0} break
 }
 puts "clock_balance: $balance_added buffers in all"
+
+# ============================================================================
+# Useful skew on the divider's reset sample
+# ============================================================================
+
+# u_clock_reset.axil_reset_sampled_reg samples axil_rst_n on clk at the clk
+# edge after an axil_clk edge. The input's budget is 45% of the axil_clk
+# period after that edge (848.7 ps), which leaves 94.3 ps of the clk period
+# for the clock uncertainty, the setup time, the input buffer and the load
+# enable's AO21, and the 5% derates on both clocks' latencies. With the
+# register at its branch's arrival, Run 10's sign-off read -29.9 ps at SS.
+# Its clock is therefore delayed to about 35 ps after the ungated mean, by
+# buffers of about 20 ps each. The hold check of that path is one clk cycle
+# earlier (the multicycle hold in constraints/axil.sdc), and the offset stays
+# inside the 47.15 ps that sign-off allows a port register from the mean
+# arrival of core_clk's sinks.
+set skew_register   u_clock_reset.axil_reset_sampled_reg
+set skew_offset     35.0
+set skew_limit      4
+
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set skew_branches [balance_branches $block]
+set skew_mean     [balance_mean [dict get $skew_branches ""]]
+set skew_arrival  [balance_arrival [get_pins $skew_register/CLK]]
+if {$skew_arrival eq ""} {
+  error "clock_balance: no core_clk arrival at $skew_register/CLK"
+}
+set skew_short [expr {$skew_mean + $skew_offset - $skew_arrival}]
+set skew_count [expr {max(0, min($skew_limit, int(round($skew_short / $balance_step))))}]
+set skew_inst  [$block findInst $skew_register]
+lassign [$skew_inst getLocation] x y
+for {set i 0} {$i < $skew_count} {incr i} {
+  insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $skew_register/CLK]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clock_skew_$i -net_name clock_skew_net_$i
+}
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+puts [format "clock_balance: %s from %.1f to %.1f ps against an ungated mean of %.1f ps, %d buffers" \
+        $skew_register $skew_arrival [balance_arrival [get_pins $skew_register/CLK]] $skew_mean $skew_count]
