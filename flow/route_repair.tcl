@@ -2,7 +2,7 @@
 # route_repair.tcl : slew, setup and SS hold repair on the extracted routes
 # ============================================================================
 
-# Run with CORNERS=slow. hold_repair_fast.tcl then repairs hold with the FF
+# Run with CORNERS=slow. hold_repair_routed.tcl then repairs hold with the FF
 # view alone, setup_after_hold.tcl repairs setup at SS again and writes what
 # the three sessions changed, and route_reroute.tcl applies that to the
 # routed database, legalizes and reroutes.
@@ -11,15 +11,22 @@ source [file dirname [info script]]/open_corners.tcl
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
-set ::clock_tree_built 1
-source [file dirname [info script]]/timing_setup.tcl
-
 # ============================================================================
-# Parasitics
+# Parasitics and constraints
 # ============================================================================
 
+# The SPEF goes in before the constraints, so that at_mean_arrival picks as
+# the port budgets' reference the register at the mean of the routed clock
+# arrivals, and again after them, since a load that the constraints set is
+# timed wrongly until the SPEF is read again. Read after the constraints
+# alone, the reference came from arrivals without wire parasitics: on the
+# routed database of Run 12 it arrived at 559.2 ps at SS, late-derated,
+# against a mean of 477.6 ps, so the port paths were judged about 80 ps off.
 # The SPEF comes from extract_routes.tcl, in a session that writes no
 # database, since extraction drops the router's patches.
+read_spef -corner slow $::env(ROUTED_SPEF)
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing_setup.tcl
 read_spef -corner slow $::env(ROUTED_SPEF)
 
 puts [format "before repair: setup %.1f ps at SS, hold %.1f ps at SS" \

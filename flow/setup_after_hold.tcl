@@ -2,16 +2,17 @@
 # setup_after_hold.tcl : setup at SS after the FF hold repair on the routes
 # ============================================================================
 
-# Run with CORNERS=slow after route_repair.tcl and hold_repair_fast.tcl.
+# Run with CORNERS=slow after route_repair.tcl and hold_repair_routed.tcl.
 source [file dirname [info script]]/open_corners.tcl
 source [file dirname [info script]]/netlist_diff.tcl
 
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
+# The SPEF before and after the constraints, as in route_repair.tcl
+read_spef -corner slow $::env(ROUTED_SPEF)
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing_setup.tcl
-
 read_spef -corner slow $::env(ROUTED_SPEF)
 
 # Hold buffers placed with the FF view can fall on paths that bind at SS.
