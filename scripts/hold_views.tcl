@@ -23,15 +23,24 @@ define_corners {*}$corners
 read_db $::env(INPUT_DB)
 if {"slow" in $corners} { foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib } }
 if {"fast" in $corners} { foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib } }
+# The parasitics go in before the constraints, so that at_mean_arrival picks
+# the port budgets' reference register from real arrivals, and again after
+# them, since a load that the constraints set is timed wrongly until then.
+proc annotate {corners} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(SPEF)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+annotate $corners
 set ::clock_tree_built 1
 source $flow_dir/timing_setup.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  foreach corner $corners {
-    read_spef -corner $corner $::env(SPEF)
-  }
-} else {
-  estimate_parasitics -placement
-}
+annotate $corners
 foreach corner $corners {
   puts [format "MODE %s corner %s: hold wns %.1f ps, setup wns %.1f ps" $mode $corner \
     [sta::worst_slack -min -corner $corner] [sta::worst_slack -max -corner $corner]]
