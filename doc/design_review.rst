@@ -116,8 +116,8 @@ and the commit it ran on, and planned means that it has not been made yet.
        and a cache macro at the north edge (section 5.2).
      - floorplan check on the globally placed database, in ``make ci``;
        sign-off ``macros`` and ``placement`` on the routed database
-     - passes (``make ci`` at 6454514; sign-off ``macros`` and ``placement``
-       on the routed database of Run 10)
+     - passes (``make ci`` at 6baf7b3; sign-off ``macros`` and ``placement``
+       on the routed database of Run 12)
    * - 7
      - A registered ready repeats beats or halves the port rate
      - If ``media0_ready`` only enters a flip-flop, the head register changes
@@ -132,11 +132,11 @@ and the commit it ran on, and planned means that it has not been made yet.
      - bench passes. Media ready slack fell to 7.0 ps at the first tree
        (Run 06), through the head register's clock gate, and rose to
        149.7 ps with the head registers off the gates (Run 07, global
-       route). On the routed databases of Runs 07, 08 and 10 with sign-off's
-       SS parasitics, every port path of the B0 budgets has at least 140 ps;
-       in Run 10 the least is 173.0 ps, on the media inputs. The same check
-       reads the AXI4-Lite inputs at +651.5 ps where sign-off reads -29.9 ps
-       from ``axil_rst_n``, so its figures for those ports are not trusted
+       route). On the routed databases of Runs 07, 08, 10 and 12 with
+       sign-off's SS parasitics, every port path of the B0 budgets has at
+       least 140 ps; in Run 12 the least is 168.2 ps, on the media inputs.
+       The same check reads the AXI4-Lite inputs over both capturing clocks
+       since commit 8983016 (+3.5 ps in Run 12, as sign-off reads)
    * - 8
      - A port accepts a transfer in the first cycle of reset
      - In the cycle in which the reset pipeline asserts, ``ingress_ready``,
@@ -164,13 +164,13 @@ and the commit it ran on, and planned means that it has not been made yet.
        10); sign-off ``clocks``
      - fails. The builder puts the clock gates on its macro tree and pads
        the register tree with delay buffers to their subtrees' latency. On
-       the routed database of Run 10, with the delay in front of early clock
-       gates that took the register skew from 116 to 61 ps on the Run 09
-       placement, core_clk insertion is 519.3 ps at most (mean 449.6 ps) and
-       skew 133.8 ps, against 350 and 80 ps; axil_clk insertion is 422.0 ps
-       against 420 and its skew 37.1 ps passes. 311 of 1,080 core_clk port
-       registers lie more than 47 ps from the mean arrival at SS (none in
-       Run 08)
+       the routed database of Run 12, core_clk insertion is 526.2 ps at most
+       (mean 447.3 ps) and skew 140.0 ps, against 350 and 80 ps; axil_clk
+       insertion is 421.7 ps against 420 and its skew 37.1 ps passes. 303 of
+       1,080 core_clk port registers lie more than 47 ps from the mean
+       arrival at SS (59.1 ps at most), all of them before it: the late
+       clock gate branches pull the mean of all sinks above the ungated
+       registers
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin
@@ -180,8 +180,8 @@ and the commit it ran on, and planned means that it has not been made yet.
        the block, and the feed points are handed over (section 7.7).
      - sign-off ``ir`` with the bump sites of Specification, Table 11, as
        power sources
-     - passes on the routed database of Run 10, the first full run with the
-       grid of section 5.5: 1.82% on VDD and 2.29% on VSS, at the register
+     - passes on the routed databases of Runs 10 and 12, with the grid of
+       section 5.5: 1.82% on VDD and 2.29% on VSS, at the register
        file ``u_sequence_unit.u_state0``. Runs 07 and 08, with the older
        grid, read 5.3% and 4.8%. The figures are estimates, since the SRAM
        power is assumed

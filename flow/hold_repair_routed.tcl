@@ -7,7 +7,10 @@
 # buffers. It differs from hold_repair_fast.tcl, the clock stage's FF
 # session, in reading the SPEF before the constraints as well as after, so
 # that the port budgets' reference register is picked from the routed
-# arrivals (see route_repair.tcl).
+# arrivals (see route_repair.tcl). Its repair lines repeat those of
+# hold_repair_fast.tcl, so that the clock stage's inputs, and with them the
+# databases built from them, stay unchanged; the two are to be merged when
+# the clock stage is built again.
 source [file dirname [info script]]/open_corners.tcl
 
 set block      [ord::get_db_block]

@@ -155,8 +155,9 @@ for ``check_targets`` (``make targets TARGETS_SPEF=...``):
 ``check_targets`` reads +651.5 ps as the worst AXI4-Lite input path, whose
 port list ``axil_*`` takes in ``axil_rst_n``, where sign-off reads -29.9 ps
 from ``axil_rst_n`` to a ``core_clk`` register. Why the check misses that
-path has not been traced; until it is, its AXI4-Lite and reset figures are
-not to be trusted.
+path had not been traced when this record was written; commit 8983016 found
+it: the script read only the first of the paths that ``find_timing_paths``
+returns, one for each capturing clock.
 
 ``make own-checks`` as run by ``make signoff`` reads estimated parasitics; it
 gave the same verdicts (insertion 569.7 ps, skew 133.8 ps, axil_clk

@@ -30,4 +30,5 @@ count of judged markers of its ``drc`` check.
    09   8d0f57f   global route     -2.2     -6.7     \-      0          \-     \-         09_grid_and_balance
    10   2290691   sign-off         -29.9    -59      1,234   0          0      9,346      10_full_pass_rtl_fix
    11   e1aa40c   global route     -90.1    -27,413  \-      0          \-     \-         11_hold_by_corner
+   12   3597bab   sign-off         +3.5     0.0      126     0          0      9,571      12_release_run
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

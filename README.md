@@ -11,7 +11,7 @@ counters sit behind AXI4-Lite. The block is laid out flat in ASAP7 at 1.06 GHz
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture shows the routed block of Run 10 (commit 2290691, `make picture
+The picture shows the routed block of Run 12 (`make picture
 PICTURE_DB=...` on its final database): the ten macros in grey, flip-flops
 coloured by unit (parser blue, splitter red, media queues green, payload
 buffer orange, AXI4-Lite yellow, completion pink), and other cells in light
@@ -22,14 +22,19 @@ edge.
 
 This is the A0 netlist taken through scan, the clock tree, routing and GDS,
 and judged by the full `signoff run` in both modes at SS, TT and FF. The
-latest judged run is Run 10: `make signoff` on a clean clone of commit
-2290691 through detailed routing at 14 threads, then, for time, the final
-stage, the stream and the full sign-off run outside `make` on the routed database,
-without the route repair stage. The block is **not signed off**: the run
-ended SIGNOFF FAIL, on `ir` only because its pending row no longer had
-anything to cover, with `slack`, `electrical`, `clocks`, `routing` and
-`lvs` open. Every item that failed stands in `signoff/pending` with its
-Run 10 figure and cause, and the `ir` row is gone.
+latest judged run is Run 12: `make signoff NUM_THREADS=14 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` on a clean clone, every stage from synthesis through
+the route repair, the stream, the full sign-off run and the own checks
+through `make` in one build folder, with the scripts of commit 3597bab (the
+Run 12 record gives the two restarts and what they kept). The block is **not
+signed off**: the run ended SIGNOFF OPEN (22 passed; open: `routing`,
+`lvs`, `slack`, `clocks`, `electrical`), and every item that failed stands
+in `signoff/pending` with its Run 12 figure and cause. `make` itself stopped
+in the route repair's detailed routing (DRT-1231, a pin without an access
+point), so the final stage, the stream, the sign-off run and the own checks
+ran outside `make`, by its commands, on the database of detailed routing:
+the judged block has no repair after routing, as in Run 10. Commit e965bac
+makes the stage route again after that error; it has not yet run.
 
 The RTL is frozen at commit 69aeb03; after it, an RTL change needs a reason
 from a report, a review or a failing test. One change has been made since,
@@ -37,23 +42,13 @@ at commit 2290691: the divider samples `axil_rst_n` only between `axil_clk`
 edges, with a multicycle hold on that path, because Run 08 read setup
 +16.6 ps and hold -80.4 ps at SS on the one endpoint
 `u_clock_reset.axil_reset_sampled_reg/D`, a window that no repair can open.
-The specification lists it under its freeze. In Run 10 that endpoint meets
-hold but misses setup by 29.9 ps at SS (see Open items).
+The specification lists it under its freeze. Run 10 then read -29.9 ps of
+setup at SS there; since commit 425b878 the clock stage delays that
+register's clock by two buffers of useful skew, and Run 12 reads
++3.5 ps at SS there, +13.5 ps at TT and +22.7 ps at FF.
 
 The block is flat, so the flat timing across a hierarchy that the specification
 asks of hierarchical designs does not apply.
-
-After Run 10 the repairs changed (commits e1aa40c and b32fba9). With both
-corners loaded in one OpenROAD session, OpenSTA gives the divided `axil_clk` the slow
-corner's latency at the fast corner and the reverse, so the repair after the
-tree chased hold misses that sign-off, one corner at a time, does not see,
-and left real ones: on the Run 10 tree, -76.7 ps at SS and -53.1 ps at FF,
-read one corner at a time. The repairs now run in OpenROAD sessions of one corner
-each, hold repair may use the HB delay cells, and the route repair carries
-its changes to the routed database as a netlist diff with a netlist and a
-guide check. Run 11 took the new repair after the tree to global routing:
-hold +2.4 ps at SS and -15.8 ps at FF (2 SRAM address pins) after the tree,
-with 5,545 hold buffers against 12,073. No full run has used these commits.
 
 The targets of the specification against what has been measured are given
 below. Each figure names its run. SRAM timing and power rest on the kit's
@@ -62,30 +57,30 @@ power and drop figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress rate, workload run | at least 271 Gb/s | 271.5 Gb/s | sign-off `bench`, Run 10 |
-| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench`, Run 10 |
-| Cells | about 50,000 | 45,821 flat after synthesis, 61,473 placed with the tree and hold buffers | Run 10 |
-| Die aspect ratio | 1.58 to 1.62 | 1.600 (231.552 x 144.720 um) | sign-off `goals`, Run 10 |
-| Starting utilization | 54% | 52.2% at the floorplan (Run 08), 57.9% routed | `check_targets.tcl`, Run 10 |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | -29.9 ps at SS on `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D` (2 endpoints), -8.9 ps at TT, +3.0 ps at FF | sign-off, Run 10 |
-| Hold at SS and FF | no negative slack | -89.1 ps at SS (849 endpoints), -72.0 ps at FF (1,234 endpoints), as routed without route repair | sign-off, Run 10 |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 519.3 ps and 422.0 ps at most (mean 449.6 ps and 398.2 ps) | `check_targets.tcl`, sign-off SS parasitics, Run 10 |
-| Skew | 80 ps | 133.8 ps core_clk, 37.1 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics, Run 10 |
-| Port registers from the mean arrival | 47 ps | core_clk 61.4 ps at SS, 311 of 1,080 over; axil_clk 23.9 ps | sign-off `clocks`, Run 10 |
-| Clock pin slew at TT | 60 ps | 58.2 ps | sign-off `clocks`, Run 10 |
-| Port-path setup slack for B0 | at least 140 ps | 173.0 ps or more (media inputs the least) | `check_targets.tcl`, sign-off SS parasitics, Run 10 |
-| SLVT share | at most 28% | 7.1% | `check_targets.tcl`, Run 10 |
-| Global routing overflow | none | none, 23.6% usage | Run 10 |
-| Detailed routing | clean | 19 markers, 5 shorts after four passes | sign-off `routing`, Run 10 |
-| DRC | clean | 0 judged markers on 72 of 360 windows | sign-off `drc`, Run 10 |
-| LVS | clean | 4 shorts | sign-off `lvs`, Run 10 |
-| Power, workload at 943 ps | no target | 95.8 mW, of which 75.7 mW macros | sign-off `power`, Run 10 |
-| Static IR drop at the bump sites | 3% a rail | 1.82% VDD, 2.29% VSS | sign-off `ir`, Run 10 |
+| Ingress rate, workload run | at least 271 Gb/s | 271.5 Gb/s | sign-off `bench`, Run 12 |
+| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench`, Run 12 |
+| Cells | about 50,000 | 45,831 flat after synthesis, 60,196 placed with the tree and hold buffers | Run 12 |
+| Die aspect ratio | 1.58 to 1.62 | 1.600 (231.552 x 144.720 um) | sign-off `goals`, Run 12 |
+| Starting utilization | 54% | 52.2% at the floorplan (Run 08), 58.7% routed | `check_targets.tcl`, Run 12 |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | +3.5 ps at SS, +13.5 ps at TT, +22.7 ps at FF, each on `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D` | sign-off, Run 12 |
+| Hold at SS and FF | no negative slack | -4.4 ps at SS (3 endpoints), -16.1 ps at TT (20), -24.1 ps at FF (126), as routed without route repair | sign-off, Run 12 |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 526.2 ps and 421.7 ps at most (mean 447.3 ps and 397.8 ps) | `check_targets.tcl`, sign-off SS parasitics, Run 12 |
+| Skew | 80 ps | 140.0 ps core_clk, 37.1 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics, Run 12 |
+| Port registers from the mean arrival | 47 ps | core_clk 59.1 ps at SS, 303 of 1,080 over | sign-off `clocks`, Run 12 |
+| Clock pin slew at TT | 60 ps | passes | sign-off `clocks`, Run 12 |
+| Port-path setup slack for B0 | at least 140 ps | 168.2 ps or more (media inputs the least) | `check_targets.tcl`, sign-off SS parasitics, Run 12 |
+| SLVT share | at most 28% | 7.7% | `check_targets.tcl`, Run 12 |
+| Global routing overflow | none | none, 23.1% usage | Run 12 |
+| Detailed routing | clean | 22 markers, 6 shorts after four passes | sign-off `routing`, Run 12 |
+| DRC | clean | 0 judged markers on 72 of 360 windows | sign-off `drc`, Run 12 |
+| LVS | clean | 3 shorts | sign-off `lvs`, Run 12 |
+| Power, workload at 943 ps | no target | 95.5 mW | sign-off `power`, Run 12 |
+| Static IR drop at the bump sites | 3% a rail | 1.82% VDD, 2.29% VSS | sign-off `ir`, Run 12 |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, Run 10 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants`, Run 10 |
-| Bench on both netlists, random and all-ones starts | passes | 24 of 24 | sign-off `gatesim`, Run 10 |
-| Scan shift, every chain | passes | 8 chains of 1,471 or 1,472 flip-flops | `make scan-shift` on the Run 10 database |
-| No control output unknown after reset | passes | 18 outputs known for 320 cycles | `make four-state` on the Run 10 database |
+| Bench on both netlists, random and all-ones starts | passes | 24 of 24 | sign-off `gatesim`, Run 12 |
+| Scan shift, every chain | passes | 8 chains of 1,471 or 1,472 flip-flops | `scan_shift_sim.py` on the Run 12 database |
+| No control output unknown after reset | passes | 18 outputs known for 320 cycles | `four_state_reset.py` on the Run 12 database |
 
 ## Tools
 
@@ -131,49 +126,57 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
-- **Not signed off.** Run 10 left `slack`, `electrical`, `clocks`,
+- **Not signed off.** Run 12 left `slack`, `electrical`, `clocks`,
   `routing` and `lvs` open; each stands in `signoff/pending` with its figure
-  and cause. The one-corner repairs of commits e1aa40c and b32fba9 have not
-  been through a full run; the next release run is `make signoff` at the head.
-- **Hold.** Run 10 was judged as routed, without route repair: -89.1 ps at SS
-  (849 endpoints) and -72.0 ps at FF (1,234), mostly scan shift inputs
-  between branches of the tree. Its repair after the tree loaded both
-  corners and left -76.7 ps at SS and -53.1 ps at FF, read one corner at a
-  time. The one-corner repair closed hold after the same tree to +2.4 ps at SS
-  and -15.8 ps at FF (two address pins of the SRAM
-  `u_address_translator.u_way0.u_mem`), in Run 11. The new route repair,
-  run on Run 10's routed database, closed hold at both corners in the flow's
-  view with 5,066 buffers and applied its changes cleanly; its detailed
-  routing of the 10,192 rerouted nets took 45.8 minutes for its first pass
-  (5,161 violations left) and had not ended when the Run 11 record was
-  written.
-- **The reset sampling endpoint misses setup.** After the RTL change of
-  commit 2290691, `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D`
-  meets hold but misses setup by 29.9 ps at SS and 8.9 ps at TT (Run 10). The
-  input budget of `axil_rst_n` (848.7 ps) leaves 94 ps of the cycle to this
-  `core_clk` register, through an input buffer, an inverter and the AO21 of
-  the load enable. No repair has been tried on it yet.
-- **`check_targets.tcl` misses a path.** Its AXI4-Lite inputs read +651.5 ps
-  at the worst, although its port list `axil_*` takes in `axil_rst_n`, which
-  sign-off reads at -29.9 ps. Why has not been traced; until it is, the
-  check's AXI4-Lite and reset figures are not to be trusted.
-- **Clock tree.** core_clk misses its insertion delay (519.3 ps against 350)
-  and skew (133.8 ps against 80), and axil_clk its insertion delay (422.0 ps
+  and cause.
+- **`make signoff` stopped in the route repair.** Its detailed routing of
+  the 1,702 rerouted nets stopped in its third pass with DRT-1231 on
+  `u_request_splitter.t_entry[1][284]_reg/SE`, a pin of a net that the
+  repairs did not change (Run 12). Commit e965bac destroys that net's wires
+  and routes again, at most three times; it has not yet run on a routed
+  database. The route repair's detailed routing took 34.5 minutes for its
+  first pass at 14 threads.
+- **Hold.** Run 12 was judged as routed, without route repair: -4.4 ps at SS
+  (3 endpoints), -16.1 ps at TT (20) and -24.1 ps at FF (126), against
+  -89.1 ps, -79.8 ps and -72.0 ps in Run 10. On that database the route
+  repair read -4.4 ps at SS and brought hold at SS and FF to +15 ps in its
+  own view, with 12 and 796 hold cells, before its routing stopped.
+- **The port reference before the parasitics.** The SDC's `at_mean_arrival`
+  picks the register at the mean clock arrival as the reference of the port
+  budgets, from the arrivals at the moment the SDC is read. Every flow stage
+  read the SDC before its parasitics, so the reference came from arrivals
+  without wire parasitics: on the routed database of Run 12 it arrived
+  80 ps after the mean at SS, and the route repair repaired port paths that
+  sign-off does not miss. Since commit 3597bab the route repair reads the
+  SPEF before and after the constraints; the clock and global routing stages
+  still read them in the old order, so their port-path figures and repairs
+  rest on that reference until the next full run.
+- **`check_targets.tcl` read one path group.** Up to commit 8983016 it took
+  the first path that `find_timing_paths` returned for each interface, one
+  for each capturing clock, so the AXI4-Lite inputs were read against
+  `axil_clk` alone (+651.5 ps in Run 10, where sign-off read -29.9 ps from
+  `axil_rst_n` to a `core_clk` register). It now takes the least slack over
+  all of them; on the clock tree database of Run 12 the AXI4-Lite inputs
+  read -7.9 ps where the old script read +638.4 ps.
+- **Clock tree.** core_clk misses its insertion delay (526.2 ps against 350)
+  and skew (140.0 ps against 80), and axil_clk its insertion delay (421.7 ps
   against 420), on the routed database with sign-off's SS parasitics
-  (Run 10). The builder puts the clock gates on its macro tree and pads the
-  register tree to their subtrees. `flow/clock_balance.tcl` cut the register
-  skew from 116 to 61 ps on the Run 09 placement, but the routed Run 10
-  database reads 133.8 ps. The core_clk port registers spread 61.4 ps from the
-  mean arrival at SS against 47 ps (311 of 1,080), which Run 08 met; the
-  cause has not been traced.
-- **Detailed routing** stops after four passes, which took 2 hours 34 minutes
-  at 14 threads and left 20 violations, 5 of them shorts (Run 10), against
-  2 hours 43 minutes and 25 at 12 threads in Run 08. The per-layer adjustment
-  of commit 8d0f57f changed little there.
-- **Slew.** 25 data pins exceed 320 ps at SS on the routed database (worst
-  374.5 ps), left for the route repair, which Run 10 did not run.
+  (Run 12). The builder puts the clock gates on its macro tree and pads the
+  register tree to their subtrees. The core_clk port registers spread
+  59.1 ps from the mean arrival at SS against 47 ps (303 of 1,080). Every
+  port register arrives at or before the mean of all core_clk sinks: the
+  clock gate branches that arrive after the ungated registers pull the mean
+  up, and `flow/clock_balance.tcl` only delays early branches. Delaying the
+  ungated leaves of the port registers towards that mean, or making the late
+  branches earlier, has not been tried.
+- **Detailed routing** stops after four passes, which took 1 hour 42 minutes
+  at 14 threads and left 22 violations, 6 of them shorts (Run 12).
+- **Slew.** 19 data pins exceed 320 ps at SS on the routed database (worst
+  360.6 ps), left for the route repair, which stopped before it wrote a
+  database (Run 12).
 - **Utilization** starts at 52.2% rather than 54%, because the macro band sets
-  the core's height at 1.6:1. The flat netlist is 45,821 cells (Run 10), 8.4%
+  the core's height at 1.6:1. The flat netlist is 45,821 cells (sign-off's
+  synthesis, Run 12), 8.4%
   short of the planned 50,000 at the deepest accepted media queue.
 - **One mutant survives**, a stage T write pointer bit
   (`request_splitter.sv:431`). It changes no output for any input, since the
