@@ -107,6 +107,12 @@ resized 78 cells. The stages before routing read the SDC before their
 estimated parasitics in the same way, so their port-path figures (the
 global-route setup of -93.8 ps among them) rest on a reference chosen
 without wire parasitics. They are left as they are until the next full run.
+Read by ``scripts/hold_views.tcl`` of commit 6baf7b3 (parasitics before and
+after the constraints) on placement parasitics, the clock stage's database
+has setup +0.6 ps and hold +23.9 ps at SS and hold -15.8 ps at FF
+(2 endpoints), where the stage's own report read setup -40.2 ps and hold
++2.4 ps at SS: the setup repair after the tree chased port-path misses of
+about 40 ps that this reading does not show.
 
 The stage then applied the diff (netlist check passed), rerouted the 1,702
 nets, and started detailed routing at 14 threads. Its first pass took

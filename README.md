@@ -150,7 +150,9 @@ copy of the database and requires the check to fail on it.
   sign-off does not miss. Since commit 3597bab the route repair reads the
   SPEF before and after the constraints; the clock and global routing stages
   still read them in the old order, so their port-path figures and repairs
-  rest on that reference until the next full run.
+  rest on that reference until the next full run. On the clock stage's
+  database of Run 12, read in the new order, setup is +0.6 ps at SS where
+  the stage's report read -40.2 ps.
 - **`check_targets.tcl` read one path group.** Up to commit 8983016 it took
   the first path that `find_timing_paths` returned for each interface, one
   for each capturing clock, so the AXI4-Lite inputs were read against
