@@ -224,4 +224,11 @@ the media inputs. The AXI4-Lite inputs are now read over both capturing
 clocks (commit 8983016) and agree with sign-off's +3.5 ps.
 
 The pending list was then brought up to date from this run: every row
-carries Run 12's figures.
+carries Run 12's figures. With that list (commit d769819), ``signoff run
+--only slack,electrical,clocks,routing,lvs`` on the same database and GDS
+left each of the five OPEN under its new row, none failed:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL request_decoder (not signed off): 0 passed; open: routing,
+   lvs, slack, clocks, electrical
