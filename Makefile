@@ -116,7 +116,7 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/hold_repair_fast.tcl flow/clock_finish.tcl flow/corner_report.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_routed.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,final,$(REPAIR_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -208,7 +208,7 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	  $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
 	$(CLOCK_SETTINGS) CORNERS=fast HOLD_BUFFER_PERCENT=20 INPUT_DB=$(@D)/10_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/10_2_hold_fast.odb STAGE_DIR=$(@D) \
-	  $(OPENROAD) flow/hold_repair_routed.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_routed.log
+	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
 	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/10_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  NETLIST_STATE=$(@D)/routed_netlist.txt NETLIST_DIFF=$(@D)/repair_diff.txt STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/setup_after_hold.tcl 2>&1 | grep -v STA-1212 > $(@D)/setup_after_hold.log
@@ -216,7 +216,7 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/route_reroute.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_reroute.log
 	@mv $(@D)/10_3_reroute.odb $@
 	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets rerouted)' \
-	  $(@D)/route_repair.log $(@D)/hold_repair_routed.log $(@D)/setup_after_hold.log $(@D)/route_reroute.log
+	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/setup_after_hold.log $(@D)/route_reroute.log
 
 $(FINAL_DB): $(FLOW)/final.inputs
 	@rm -f $@ && mkdir -p $(@D)

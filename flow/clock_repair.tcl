@@ -14,6 +14,7 @@ set report_dir $::env(STAGE_DIR)
 # The port budgets count from the mean clock arrival, so the constraints are
 # read with the tree's latency.
 set ::clock_tree_built 1
+set ::timing_parasitics placement
 source [file dirname [info script]]/timing_setup.tcl
 
 estimate_parasitics -placement

@@ -10,11 +10,7 @@ set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
 set ::clock_tree_built 1
+set ::timing_parasitics placement
 source [file dirname [info script]]/timing_setup.tcl
-
-if {[info exists ::env(ROUTED_SPEF)]} {
-  read_spef -corner fast $::env(ROUTED_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 source [file dirname [info script]]/stage_report.tcl

@@ -8,6 +8,7 @@ set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
 set ::clock_tree_built 1
+set ::timing_parasitics placement
 source [file dirname [info script]]/timing_setup.tcl
 
 # ============================================================================

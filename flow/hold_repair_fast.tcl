@@ -2,18 +2,27 @@
 # hold_repair_fast.tcl : hold repair with the FF view alone
 # ============================================================================
 
-# Run with CORNERS=fast, after the SS session of the stage. Setup is seen
-# here only at FF; the SS session that follows repairs setup again without
-# removing buffers.
+# Run with CORNERS=fast, after the SS session of the stage: in the clock
+# stage after clock_repair.tcl, with placement parasitics, and in the route
+# repair after route_repair.tcl, with the SPEF of the routed database in
+# ROUTED_SPEF. Setup is seen here only at FF; the SS session that follows
+# repairs setup again without removing buffers.
 source [file dirname [info script]]/open_corners.tcl
 
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
+# The parasitics before the constraints (timing_setup.tcl says why), and the
+# SPEF again after them, since a load that the constraints set is timed
+# wrongly until it is read again.
 set ::clock_tree_built 1
+if {[info exists ::env(ROUTED_SPEF)]} {
+  read_spef -corner fast $::env(ROUTED_SPEF)
+  set ::timing_parasitics read
+} else {
+  set ::timing_parasitics placement
+}
 source [file dirname [info script]]/timing_setup.tcl
-
-# Placement parasitics after the tree, or the SPEF of the routed database
 if {[info exists ::env(ROUTED_SPEF)]} {
   read_spef -corner fast $::env(ROUTED_SPEF)
 } else {

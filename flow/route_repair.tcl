@@ -2,7 +2,7 @@
 # route_repair.tcl : slew, setup and SS hold repair on the extracted routes
 # ============================================================================
 
-# Run with CORNERS=slow. hold_repair_routed.tcl then repairs hold with the FF
+# Run with CORNERS=slow. hold_repair_fast.tcl then repairs hold with the FF
 # view alone, setup_after_hold.tcl repairs setup at SS again and writes what
 # the three sessions changed, and route_reroute.tcl applies that to the
 # routed database, legalizes and reroutes.
@@ -26,6 +26,7 @@ set report_dir $::env(STAGE_DIR)
 # database, since extraction drops the router's patches.
 read_spef -corner slow $::env(ROUTED_SPEF)
 set ::clock_tree_built 1
+set ::timing_parasitics read
 source [file dirname [info script]]/timing_setup.tcl
 read_spef -corner slow $::env(ROUTED_SPEF)
 

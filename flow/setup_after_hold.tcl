@@ -2,7 +2,7 @@
 # setup_after_hold.tcl : setup at SS after the FF hold repair on the routes
 # ============================================================================
 
-# Run with CORNERS=slow after route_repair.tcl and hold_repair_routed.tcl.
+# Run with CORNERS=slow after route_repair.tcl and hold_repair_fast.tcl.
 source [file dirname [info script]]/open_corners.tcl
 source [file dirname [info script]]/netlist_diff.tcl
 
@@ -12,6 +12,7 @@ set report_dir $::env(STAGE_DIR)
 # The SPEF before and after the constraints, as in route_repair.tcl
 read_spef -corner slow $::env(ROUTED_SPEF)
 set ::clock_tree_built 1
+set ::timing_parasitics read
 source [file dirname [info script]]/timing_setup.tcl
 read_spef -corner slow $::env(ROUTED_SPEF)
 

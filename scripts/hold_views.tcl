@@ -39,6 +39,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 annotate $corners
 set ::clock_tree_built 1
+set ::timing_parasitics read
 source $flow_dir/timing_setup.tcl
 annotate $corners
 foreach corner $corners {
