@@ -150,6 +150,174 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 puts "clock_balance: $balance_added buffers in all"
 
 # ============================================================================
+# Port registers towards the mean arrival
+# ============================================================================
+
+# Sign-off allows a port register 47.15 ps from the mean clock arrival of
+# all of core_clk's sinks. The late clock gate branches, which the gate
+# balance cannot make earlier, pull that mean above the ungated registers:
+# on the routed database of Run 12 every port register arrived at or before
+# the mean at SS, up to 59.1 ps before it, and 303 of 1,080 by more than
+# 47.15 ps. On Run 12's placement parasitics, at this point of the stage,
+# they read 35.5 to 4.7 ps before the mean; at global routing the earliest
+# read about 15 ps earlier still against the mean (late arrivals). This step
+# therefore aims the port registers at the mean on placement parasitics:
+# each one more than a tolerance before it gets buffers in front of its
+# clock pin, about 20 ps each, shared by the port registers of one leaf net
+# that need the same count. The reset sample, which the next step places
+# after the mean, is left out. On Run 12's placement (Run 14) the step
+# added 144 buffers and left the port registers from 10.4 ps before to
+# 28.2 ps after the mean; at global routing they read from 37.9 ps before
+# to 14.4 ps after it, none more than 47.15 ps away, where Run 12 read 65.1
+# to 10.0 ps before it and 313 of 1,067 over.
+#
+# Port registers are those whose data pins an input port reaches, or that
+# reach an output port, through logic alone. Scan ports, which sign-off's
+# modes hold by case analysis or which reach every register, and the clock
+# are left out, and so are the registers behind the divider's gate: they
+# form axil_clk, whose own mean sign-off judges them against. Counted with
+# them, on Run 12's placement the AXI4-Lite registers took three buffers
+# each, and the axil_clk reference of the port budgets moved 78 ps later.
+set port_tolerance 10.0
+set port_limit     3
+set port_rounds    2
+
+# The registers that a net reaches through logic alone, forward from an
+# input or backward from an output, each net once. (OpenSTA's get_fanin
+# crashes in this build, so the netlist is walked in the database.)
+proc port_walk {net forward names_var seen_var} {
+  upvar 1 $names_var names $seen_var seen
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} {
+          dict set names [$inst getName] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($forward ? [$other isOutputSignal] : [$other isInputSignal])
+            && [$other getNet] ne "NULL"} {
+          lappend stack [$other getNet]
+        }
+      }
+    }
+  }
+}
+
+proc port_register_names {block} {
+  set names [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk scan_en scan_mode} || [string match scan_in* $name]
+        || [string match scan_out* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set seen [dict create]
+    port_walk $net [expr {[$bterm getIoType] eq "INPUT"}] names seen
+  }
+  return [dict keys $names]
+}
+
+proc port_all_mean {block skip} {
+  set all {}
+  dict for {name arrivals} [balance_branches $block] {
+    if {$name ni $skip} {
+      lappend all {*}$arrivals
+    }
+  }
+  return [balance_mean $all]
+}
+
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set port_names {}
+foreach name [port_register_names $block] {
+  if {$name eq "u_clock_reset.axil_reset_sampled_reg"} continue
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq "" || [balance_arrival $pin] eq ""} continue
+  # The divider's gate gives axil_clk, whose port registers sign-off judges
+  # against axil_clk's own mean.
+  set gate [balance_gate [sta::sta_to_db_pin $pin]]
+  if {$gate ne "" && [$gate getName] in $balance_skip} continue
+  lappend port_names $name
+}
+puts "port_balance: [llength $port_names] port registers on core_clk"
+if {[llength $port_names] == 0} {
+  error "port_balance: no port register on core_clk"
+}
+
+set port_added 0
+for {set round 1} {$round <= $port_rounds + 1} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+  }
+  set mean   [port_all_mean $block $balance_skip]
+  set offsets {}
+  set groups [dict create]
+  foreach name $port_names {
+    set arrival [balance_arrival [get_pins $name/CLK]]
+    set offset  [expr {$arrival - $mean}]
+    lappend offsets $offset
+    set short [expr {-$offset}]
+    if {$short <= $port_tolerance} continue
+    set count [expr {min($port_limit, max(1, int(round($short / $balance_step))))}]
+    set net   [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend groups [list [$net getName] $count] $name
+  }
+  set over 0
+  foreach offset $offsets {
+    if {abs($offset) > 47.15} {
+      incr over
+    }
+  }
+  puts [format "port_balance round %d: mean of all sinks %.1f ps, port registers %.1f to %.1f ps from it, %d over 47.15 ps" \
+          $round $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $over]
+  if {$round > $port_rounds} break
+
+  set inserted 0
+  dict for {key names} $groups {
+    lassign $key net_name count
+    # Round 1 gives the full count; later rounds top up by one.
+    if {$round > 1} {
+      set count 1
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      lappend pins [get_pins $name/CLK]
+      lassign [[$block findInst $name] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set n [llength $names]
+    set cell [expr {$n <= 4 ? $balance_cell : "BUFx4_ASAP7_75t_L"}]
+    set location [list [expr {$sum_x / $n / 1000.0}] [expr {$sum_y / $n / 1000.0}]]
+    for {set i 0} {$i < $count} {incr i} {
+      set index [expr {$port_added + $inserted}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name port_balance_$index -net_name port_balance_net_$index
+      incr inserted
+    }
+  }
+  puts "port_balance round $round: $inserted buffers in front of port registers"
+  set port_added [expr {$port_added + $inserted}]
+  if {$inserted == 0} break
+}
+puts "port_balance: $port_added buffers in all"
+
+# ============================================================================
 # Useful skew on the divider's reset sample
 # ============================================================================
 
