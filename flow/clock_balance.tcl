@@ -1,18 +1,34 @@
 # ============================================================================
-# clock_balance.tcl : delay in front of clock gates whose branch is early
+# clock_balance.tcl : delay in front of early branches of the clock tree
 # ============================================================================
 
-# The tree builder puts the clock gates on its macro tree and balances them
-# coarsely: on the Run 09 placement the gates' branches arrived between 366
-# and 480 ps at SS, against 419 to 472 ps for the ungated registers. There,
-# this step took the register skew from 116 to 61 ps on placement parasitics,
-# with 152 buffers. This step
-# times the built tree on placement parasitics and puts buffers in front of
-# the clock pin of each gate whose registers arrive more than a tolerance
-# before the ungated registers' mean. It cannot make a late branch earlier.
+# clock_tree.tcl builds the tree without the builder's latency padding
+# (-no_insertion_delay), so every branch arrives about as early as its depth
+# allows: on Run 12's placement, with placement parasitics, the ungated
+# registers at about 307 ps and the clock gates' registers from 357 to
+# 420 ps. This step then aims every branch at the mean arrival of all of
+# core_clk's sinks, which the port budgets count from and which sign-off
+# holds each port register to within 47.15 ps of, by buffers alone, since
+# none can make a branch earlier:
 #
-# Sourced by clock_tree.tcl after the tree is built, with $block set. The
-# new buffers are legalised by the detailed placement of clock_repair.tcl.
+# - the ungated sinks (the port registers, every other register on the
+#   ungated tree, and the SRAM clock pins hung on its leaves) that arrive
+#   more than a tolerance before the mean get buffers in front of their
+#   clock pins, shared by the sinks of one leaf net that need the same
+#   count;
+# - each clock gate whose registers arrive, on average, more than a
+#   tolerance before the mean gets buffers in front of its clock pin;
+# - the divider's reset sample is set a fixed offset after the ungated mean.
+#
+# With the builder's padding (up to commit 5fc85c5), the register tree took
+# delay buffers up to the latency of the clock gates' subtrees, and core_clk
+# reached 526.2 ps of insertion and 140.0 ps of skew on Run 12's routed
+# database, against targets of 350 and 80 ps.
+#
+# The arrivals are timed on placement parasitics, with scan_en and
+# scan_mode free as in the rest of the flow. Sourced by clock_tree.tcl after
+# the tree is built, with $block set. The new buffers are legalised by the
+# detailed placement of clock_repair.tcl.
 
 set balance_cell      BUFx2_ASAP7_75t_L
 set balance_tolerance 10.0
@@ -93,94 +109,37 @@ proc balance_mean {values} {
 }
 
 # ============================================================================
-# Balance
+# Settings of the steps
 # ============================================================================
 
 # The divided clock's gate is left alone: its own registers form axil_clk.
 set balance_skip {u_clock_reset.u_axil_gate.u_icg}
 set balance_added 0
 
-# A buffer with one clock pin as its load adds about 20 ps at SS. The first
-# round takes that, and the next one tops up what is still short.
+# A buffer with one clock pin as its load adds about 20 ps at SS.
 set balance_step  20.0
+
+# The ungated sinks: a buffer for every full step that a sink is short of
+# the mean, at most port_limit in all, in port_rounds rounds, the later ones
+# adding one buffer where a sink is still short.
+set port_tolerance 10.0
+set port_limit     6
+set port_rounds    3
 
 set_propagated_clock [all_clocks]
 
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  report_worst_slack -max > /dev/null
-  set branches [balance_branches $block]
-  if {![dict exists $branches ""]} {
-    error "clock_balance: no ungated register on core_clk"
-  }
-  set target [balance_mean [dict get $branches ""]]
-  set all    {}
-  dict for {name arrivals} $branches {
-    if {$name ni $balance_skip} {
-      lappend all {*}$arrivals
-    }
-  }
-  puts [format "clock_balance round %d: ungated mean %.1f ps, arrivals %.1f to %.1f ps over %d registers" \
-          $round $target [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $all]]
-  if {$round == $balance_rounds} break
-
-  set inserted 0
-  dict for {name arrivals} $branches {
-    if {$name eq "" || $name in $balance_skip} continue
-    set short [expr {$target - [balance_mean $arrivals]}]
-    if {$short <= $balance_tolerance} continue
-    set count [expr {min($balance_limit, int(round($short / $balance_step)))}]
-    if {$count < 1} continue
-    set gate  [$block findInst $name]
-    set clock [$gate findITerm CLK]
-    lassign [$gate getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      # Without explicit names insert_buffer crashes while it makes one.
-      set index [expr {$balance_added + $inserted}]
-      insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $name/CLK]] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name clock_balance_$index -net_name clock_balance_net_$index
-      incr inserted
-    }
-  }
-  puts "clock_balance round $round: $inserted buffers in front of clock gates"
-  set balance_added [expr {$balance_added + $inserted}]
-  if {$inserted == 0} break
-}
-puts "clock_balance: $balance_added buffers in all"
-
 # ============================================================================
-# Port registers towards the mean arrival
+# Ungated sinks towards the mean arrival
 # ============================================================================
 
-# Sign-off allows a port register 47.15 ps from the mean clock arrival of
-# all of core_clk's sinks. The late clock gate branches, which the gate
-# balance cannot make earlier, pull that mean above the ungated registers:
-# on the routed database of Run 12 every port register arrived at or before
-# the mean at SS, up to 59.1 ps before it, and 303 of 1,080 by more than
-# 47.15 ps. On Run 12's placement parasitics, at this point of the stage,
-# they read 35.5 to 4.7 ps before the mean; at global routing the earliest
-# read about 15 ps earlier still against the mean (late arrivals). This step
-# therefore aims the port registers at the mean on placement parasitics:
-# each one more than a tolerance before it gets buffers in front of its
-# clock pin, about 20 ps each, shared by the port registers of one leaf net
-# that need the same count. The reset sample, which the next step places
-# after the mean, is left out. On Run 12's placement (Run 14) the step
-# added 144 buffers and left the port registers from 10.4 ps before to
-# 28.2 ps after the mean; at global routing they read from 37.9 ps before
-# to 14.4 ps after it, none more than 47.15 ps away, where Run 12 read 65.1
-# to 10.0 ps before it and 313 of 1,067 over.
-#
 # Port registers are those whose data pins an input port reaches, or that
 # reach an output port, through logic alone. Scan ports, which sign-off's
 # modes hold by case analysis or which reach every register, and the clock
-# are left out, and so are the registers behind the divider's gate: they
-# form axil_clk, whose own mean sign-off judges them against. Counted with
-# them, on Run 12's placement the AXI4-Lite registers took three buffers
+# are left out, and so are the sinks behind the divider's gate: they form
+# axil_clk, which sign-off judges against its own mean. Counted with them,
+# in a first attempt of Run 14 the AXI4-Lite registers took three buffers
 # each, and the axil_clk reference of the port budgets moved 78 ps later.
-set port_tolerance 10.0
-set port_limit     3
-set port_rounds    2
+# Port registers behind clock gates move with their gates.
 
 # The registers that a net reaches through logic alone, forward from an
 # input or backward from an output, each net once. (OpenSTA's get_fanin
@@ -240,19 +199,49 @@ proc port_all_mean {block skip} {
 
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
-set port_names {}
-foreach name [port_register_names $block] {
-  if {$name eq "u_clock_reset.axil_reset_sampled_reg"} continue
-  set pin [get_pins -quiet $name/CLK]
-  if {$pin eq "" || [balance_arrival $pin] eq ""} continue
-  # The divider's gate gives axil_clk, whose port registers sign-off judges
-  # against axil_clk's own mean.
+
+# Sinks to balance, each {cell pin} by database names: the port registers,
+# every other register on the ungated tree, and the SRAM clock pins, which
+# hang on ungated leaves.
+set port_sinks {}
+set port_seen  [dict create]
+proc port_add_sink {inst_name pin_name} {
+  upvar 1 port_sinks sinks port_seen seen balance_skip skip
+  set key "$inst_name/$pin_name"
+  if {[dict exists $seen $key]} return
+  if {$inst_name eq "u_clock_reset.axil_reset_sampled_reg"} return
+  set pin [get_pins -quiet $key]
+  if {$pin eq "" || [balance_arrival $pin] eq ""} return
+  # The divider's gate gives axil_clk, whose sinks sign-off judges against
+  # axil_clk's own mean.
   set gate [balance_gate [sta::sta_to_db_pin $pin]]
-  if {$gate ne "" && [$gate getName] in $balance_skip} continue
-  lappend port_names $name
+  if {$gate ne "" && [$gate getName] in $skip} return
+  dict set seen $key 1
+  lappend sinks [list $inst_name $pin_name]
 }
-puts "port_balance: [llength $port_names] port registers on core_clk"
-if {[llength $port_names] == 0} {
+foreach name [port_register_names $block] {
+  port_add_sink $name CLK
+}
+set port_count [llength $port_sinks]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        port_add_sink [$inst getName] [[$iterm getMTerm] getName]
+      }
+    }
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [balance_gate $clock] eq ""} {
+      port_add_sink [$inst getName] CLK
+    }
+  }
+}
+puts [format "port_balance: %d port registers and %d other ungated sinks on core_clk" \
+        $port_count [expr {[llength $port_sinks] - $port_count}]]
+if {$port_count == 0} {
   error "port_balance: no port register on core_clk"
 }
 
@@ -262,18 +251,23 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
     estimate_parasitics -placement
     report_worst_slack -max > /dev/null
   }
-  set mean   [port_all_mean $block $balance_skip]
+  set mean    [port_all_mean $block $balance_skip]
   set offsets {}
-  set groups [dict create]
-  foreach name $port_names {
-    set arrival [balance_arrival [get_pins $name/CLK]]
+  set groups  [dict create]
+  set index_sink 0
+  foreach sink $port_sinks {
+    lassign $sink inst_name pin_name
+    set arrival [balance_arrival [get_pins $inst_name/$pin_name]]
     set offset  [expr {$arrival - $mean}]
-    lappend offsets $offset
+    if {$index_sink < $port_count} {
+      lappend offsets $offset
+    }
+    incr index_sink
     set short [expr {-$offset}]
     if {$short <= $port_tolerance} continue
-    set count [expr {min($port_limit, max(1, int(round($short / $balance_step))))}]
-    set net   [[[$block findInst $name] findITerm CLK] getNet]
-    dict lappend groups [list [$net getName] $count] $name
+    set count [expr {min($port_limit, max(1, int(floor($short / $balance_step))))}]
+    set net   [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    dict lappend groups [list [$net getName] $count] $sink
   }
   set over 0
   foreach offset $offsets {
@@ -286,7 +280,7 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
   if {$round > $port_rounds} break
 
   set inserted 0
-  dict for {key names} $groups {
+  dict for {key sinks} $groups {
     lassign $key net_name count
     # Round 1 gives the full count; later rounds top up by one.
     if {$round > 1} {
@@ -295,13 +289,14 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
     set pins {}
     set sum_x 0
     set sum_y 0
-    foreach name $names {
-      lappend pins [get_pins $name/CLK]
-      lassign [[$block findInst $name] getLocation] x y
+    foreach sink $sinks {
+      lassign $sink inst_name pin_name
+      lappend pins [get_pins $inst_name/$pin_name]
+      lassign [pin_center [[$block findInst $inst_name] findITerm $pin_name]] x y
       incr sum_x $x
       incr sum_y $y
     }
-    set n [llength $names]
+    set n [llength $sinks]
     set cell [expr {$n <= 4 ? $balance_cell : "BUFx4_ASAP7_75t_L"}]
     set location [list [expr {$sum_x / $n / 1000.0}] [expr {$sum_y / $n / 1000.0}]]
     for {set i 0} {$i < $count} {incr i} {
@@ -311,11 +306,59 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
       incr inserted
     }
   }
-  puts "port_balance round $round: $inserted buffers in front of port registers"
+  puts "port_balance round $round: $inserted buffers in front of ungated sinks"
   set port_added [expr {$port_added + $inserted}]
   if {$inserted == 0} break
 }
 puts "port_balance: $port_added buffers in all"
+
+# ============================================================================
+# Clock gates towards the mean arrival
+# ============================================================================
+
+# After the ungated sinks, so that the mean includes their new arrivals.
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set branches [balance_branches $block]
+  if {![dict exists $branches ""]} {
+    error "clock_balance: no ungated register on core_clk"
+  }
+  set target [port_all_mean $block $balance_skip]
+  set all    {}
+  dict for {name arrivals} $branches {
+    if {$name ni $balance_skip} {
+      lappend all {*}$arrivals
+    }
+  }
+  puts [format "clock_balance round %d: mean of all sinks %.1f ps, arrivals %.1f to %.1f ps over %d registers" \
+          $round $target [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $all]]
+  if {$round == $balance_rounds} break
+
+  set inserted 0
+  dict for {name arrivals} $branches {
+    if {$name eq "" || $name in $balance_skip} continue
+    set short [expr {$target - [balance_mean $arrivals]}]
+    if {$short <= $balance_tolerance} continue
+    set count [expr {min($balance_limit, int(round($short / $balance_step)))}]
+    if {$count < 1} continue
+    set gate  [$block findInst $name]
+    set clock [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      # Without explicit names insert_buffer crashes while it makes one.
+      set index [expr {$balance_added + $inserted}]
+      insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $name/CLK]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clock_balance_$index -net_name clock_balance_net_$index
+      incr inserted
+    }
+  }
+  puts "clock_balance round $round: $inserted buffers in front of clock gates"
+  set balance_added [expr {$balance_added + $inserted}]
+  if {$inserted == 0} break
+}
+puts "clock_balance: $balance_added buffers in all"
 
 # ============================================================================
 # Useful skew on the divider's reset sample
@@ -334,7 +377,7 @@ puts "port_balance: $port_added buffers in all"
 # arrival of core_clk's sinks.
 set skew_register   u_clock_reset.axil_reset_sampled_reg
 set skew_offset     35.0
-set skew_limit      4
+set skew_limit      10
 
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
@@ -344,16 +387,26 @@ set skew_arrival  [balance_arrival [get_pins $skew_register/CLK]]
 if {$skew_arrival eq ""} {
   error "clock_balance: no core_clk arrival at $skew_register/CLK"
 }
-set skew_short [expr {$skew_mean + $skew_offset - $skew_arrival}]
-set skew_count [expr {max(0, min($skew_limit, int(round($skew_short / $balance_step))))}]
+# One buffer at a time after the first round, as each adds 15 to 20 ps here.
 set skew_inst  [$block findInst $skew_register]
 lassign [$skew_inst getLocation] x y
-for {set i 0} {$i < $skew_count} {incr i} {
-  insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $skew_register/CLK]] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name clock_skew_$i -net_name clock_skew_net_$i
+set skew_count 0
+set skew_now   $skew_arrival
+for {set round 1} {$round <= 3} {incr round} {
+  set skew_short [expr {$skew_mean + $skew_offset - $skew_now}]
+  if {$skew_short <= 8.0} break
+  set add [expr {$round == 1 ? max(1, int(floor($skew_short / $balance_step))) : 1}]
+  set add [expr {min($add, $skew_limit - $skew_count)}]
+  if {$add <= 0} break
+  for {set i 0} {$i < $add} {incr i} {
+    insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $skew_register/CLK]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_skew_$skew_count -net_name clock_skew_net_$skew_count
+    incr skew_count
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set skew_now [balance_arrival [get_pins $skew_register/CLK]]
 }
-estimate_parasitics -placement
-report_worst_slack -max > /dev/null
 puts [format "clock_balance: %s from %.1f to %.1f ps against an ungated mean of %.1f ps, %d buffers" \
         $skew_register $skew_arrival [balance_arrival [get_pins $skew_register/CLK]] $skew_mean $skew_count]

@@ -48,10 +48,19 @@ source [file dirname [info script]]/clock_gate_split.tcl
 # the gate is balanced with its registers.
 delete_generated_clock [get_clocks axil_clk]
 
+# The builder treats the clock gates as macros with the latency of their
+# subtrees, and pads the register tree with delay buffers to match it: on
+# Run 14's placement the ungated registers took five BUFx12 at the root of
+# their tree and the gates' feeds up to five more, and core_clk's sinks
+# arrived between 427 and 523 ps on placement parasitics (526.2 ps at most
+# and 140.0 ps of skew on Run 12's routed database). Without the padding
+# (-no_insertion_delay, Run 15) they arrived between 289 and 457 ps, and
+# clock_balance.tcl delays the early branches towards the mean.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -no_insertion_delay \
   -repair_clock_nets
 
 # ============================================================================
