@@ -170,7 +170,13 @@ and the commit it ran on, and planned means that it has not been made yet.
        1,080 core_clk port registers lie more than 47 ps from the mean
        arrival at SS (59.1 ps at most), all of them before it: the late
        clock gate branches pull the mean of all sinks above the ungated
-       registers
+       registers. Since commit 858934f the tree is built without the
+       builder's padding and the early branches are delayed towards the
+       mean of all sinks; on Run 12's placement at global routing (Run 15,
+       global-route parasitics) the core_clk sinks arrive from 410.1 to
+       506.0 ps, where the padded tree read 457.5 to 612.0 ps, and every
+       port register lies within 31.4 ps of the mean. Not yet routed or
+       judged by sign-off
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin

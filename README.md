@@ -143,16 +143,15 @@ copy of the database and requires the check to fail on it.
   own view, with 12 and 796 hold cells, before its routing stopped.
 - **The port reference before the parasitics.** The SDC's `at_mean_arrival`
   picks the register at the mean clock arrival as the reference of the port
-  budgets, from the arrivals at the moment the SDC is read. Every flow stage
-  read the SDC before its parasitics, so the reference came from arrivals
-  without wire parasitics: on the routed database of Run 12 it arrived
-  80 ps after the mean at SS, and the route repair repaired port paths that
-  sign-off does not miss. Since commit 3597bab the route repair reads the
-  SPEF before and after the constraints; the clock and global routing stages
-  still read them in the old order, so their port-path figures and repairs
-  rest on that reference until the next full run. On the clock stage's
-  database of Run 12, read in the new order, setup is +0.6 ps at SS where
-  the stage's report read -40.2 ps.
+  budgets, from the arrivals at the moment the SDC is read. Up to commit
+  6baf7b3 the clock stage and global routing read the SDC before their
+  parasitics, so the reference came from arrivals without wire parasitics
+  (80 ps early on Run 12's routed database). Since commit dd7a121 every
+  stage after the tree reads its parasitics first. On Run 12's placement
+  (Run 14, to global routing) the clock stage's setup repair then ended at
+  +0.1 ps with 79 resizes, where Run 12's ended at -28.2 ps after 847, and
+  global routing read setup +0.5 ps at SS where Run 12 read -93.8 ps. No
+  run has yet routed and judged a database built this way.
 - **`check_targets.tcl` read one path group.** Up to commit 8983016 it took
   the first path that `find_timing_paths` returned for each interface, one
   for each capturing clock, so the AXI4-Lite inputs were read against
@@ -160,17 +159,25 @@ copy of the database and requires the check to fail on it.
   `axil_rst_n` to a `core_clk` register). It now takes the least slack over
   all of them; on the clock tree database of Run 12 the AXI4-Lite inputs
   read -7.9 ps where the old script read +638.4 ps.
-- **Clock tree.** core_clk misses its insertion delay (526.2 ps against 350)
-  and skew (140.0 ps against 80), and axil_clk its insertion delay (421.7 ps
-  against 420), on the routed database with sign-off's SS parasitics
-  (Run 12). The builder puts the clock gates on its macro tree and pads the
-  register tree to their subtrees. The core_clk port registers spread
-  59.1 ps from the mean arrival at SS against 47 ps (303 of 1,080). Every
-  port register arrives at or before the mean of all core_clk sinks: the
-  clock gate branches that arrive after the ungated registers pull the mean
-  up, and `flow/clock_balance.tcl` only delays early branches. Delaying the
-  ungated leaves of the port registers towards that mean, or making the late
-  branches earlier, has not been tried.
+- **Clock tree.** On the routed database of Run 12, core_clk misses its
+  insertion delay (526.2 ps against 350) and skew (140.0 ps against 80),
+  and axil_clk its insertion delay (421.7 ps against 420), with sign-off's
+  SS parasitics; the core_clk port registers spread 59.1 ps from the mean
+  arrival at SS against 47 ps (303 of 1,080), all before it. The builder
+  treated the clock gates as macros and padded the register tree and the
+  gates' feeds with delay buffers to their subtrees' latency, and the late
+  gate branches pulled the mean of all sinks above the port registers.
+  Commits 5fc85c5 and 858934f build the tree without that padding and
+  delay the early branches (ungated registers, SRAM clock pins, clock
+  gates) towards the mean of all sinks. On Run 12's placement at global
+  routing (Run 15, global-route parasitics, func mode, late arrivals) the
+  core_clk sinks then arrive from 410.1 to 506.0 ps (mean 438.4 ps) where
+  the padded tree read 457.5 to 612.0 ps (mean 529.0 ps), and every port
+  register lies within 31.4 ps of the mean. Global-route parasitics read
+  clock arrivals later than sign-off's extraction, and the tree has not
+  yet been routed or judged; whether it meets 350 and 80 ps is open. The
+  latest sink is an SRAM read clock, on which the balance's buffers
+  overshoot.
 - **Detailed routing** stops after four passes, which took 1 hour 42 minutes
   at 14 threads and left 22 violations, 6 of them shorts (Run 12).
 - **Slew.** 19 data pins exceed 320 ps at SS on the routed database (worst
