@@ -1,7 +1,11 @@
 # ============================================================================
 # route_reroute.tcl : the repairs applied to the routed database, the
-# changed cells legalized and their nets rerouted
+# changed cells legalized and their nets routed again globally
 # ============================================================================
+
+# Writes OUTPUT_DB with the touched nets' wires destroyed and their new
+# guides in place; route_detail_again.tcl then routes them in detail, in a
+# session of its own.
 
 # The incremental global router reroutes only nets that are made, or whose
 # pins move, while it watches. The repairs ran in sessions of one corner
@@ -89,49 +93,5 @@ foreach net [dict values $touched] {
 if {$unguided > 0} {
   error "$unguided rerouted nets have no global route guides"
 }
-
-# The same cap on the router's passes as in detail_route.tcl. The router
-# can stop with DRT-1231 on a pin that has no access point, on a net that
-# the repairs did not touch: in Run 12 it stopped in its third pass on
-# u_request_splitter.t_entry[1][284]_reg/SE. The wires of that pin's net are
-# then destroyed as well and the routing runs again, up to three times; any
-# other error ends the stage.
-set_routing_layers -signal M2-M7 -clock M4-M7
-proc reroute_detailed {} {
-  detailed_route \
-    -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
-    -verbose 1
-}
-set reroute_attempt 0
-while 1 {
-  incr reroute_attempt
-  set route_output ""
-  if {![catch {tee -variable route_output reroute_detailed} message]} break
-  if {$reroute_attempt >= 3 || $message ne "DRT-1231"
-      || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name]} {
-    error $message
-  }
-  # The router names the pin as the database does, with its brackets escaped.
-  set slash [string last / $pin_name]
-  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "DRT-1231 names $pin_name, whose cell is not in the database"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$net eq "NULL"} {
-    error "DRT-1231 names $pin_name, which has no net"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "reroute: DRT-1231 on $pin_name, wires of [$net getName] destroyed, routing again"
-}
-
-check_antennas -report_file $report_dir/antenna.rpt
-
-global_connect
-set legal_placement 1
-source [file dirname [info script]]/check_supply.tcl
 
 write_db $::env(OUTPUT_DB)
