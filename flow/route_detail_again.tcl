@@ -12,7 +12,7 @@
 # that pin in EXTRA_PINS and runs this script again, at most three times in
 # all, each time in a new session from the same database. In Run 13 the
 # retries ran on in the session of the failed one, and each began with more
-# violations than the one before (2,595, 4,100 and 5,105 after the first
+# violations than the one before (2,595, 4,100 and 5,584 after the first
 # pass), though each had only one more net without wires.
 source [file dirname [info script]]/open_stage.tcl
 

@@ -31,6 +31,7 @@ count of judged markers of its ``drc`` check.
    10   2290691   sign-off         -29.9    -59      1,234   0          0      9,346      10_full_pass_rtl_fix
    11   e1aa40c   global route     -90.1    -27,413  \-      0          \-     \-         11_hold_by_corner
    12   3597bab   sign-off         +3.5     0.0      126     0          0      9,571      12_release_run
+   13   38e68a0   route repair     \-       \-       \-      \-         \-     \-         13_route_repair_retry
    14   5fc85c5   global route     +0.5     0.0      \-      0          \-     9,535      14_port_balance
    15   858934f   global route     +0.3     0.0      \-      0          \-     9,562      15_tree_without_padding
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

@@ -33,8 +33,18 @@ in `signoff/pending` with its Run 12 figure and cause. `make` itself stopped
 in the route repair's detailed routing (DRT-1231, a pin without an access
 point), so the final stage, the stream, the sign-off run and the own checks
 ran outside `make`, by its commands, on the database of detailed routing:
-the judged block has no repair after routing, as in Run 10. Commit e965bac
-makes the stage route again after that error; it has not yet run.
+the judged block has no repair after routing, as in Run 10. Run 13 ran
+`make signoff` again in the same build folder from the route repair, with
+the retry of commit e965bac; the route repair's routing stopped three times
+on DRT-1231 and `make` with it, so nothing new was judged (Run 13 record).
+
+Since Run 12 the clock stage has changed (commits dd7a121, 5fc85c5 and
+858934f: parasitics before the constraints, and a tree without the
+builder's latency padding whose early branches are delayed towards the mean
+arrival). Runs 14 and 15 took Run 12's placement through global routing
+with them; no database built with them has yet been routed in detail or
+judged, so the figures below are still Run 12's unless a row says
+otherwise.
 
 The RTL is frozen at commit 69aeb03; after it, an RTL change needs a reason
 from a report, a review or a failing test. One change has been made since,
@@ -129,13 +139,21 @@ copy of the database and requires the check to fail on it.
 - **Not signed off.** Run 12 left `slack`, `electrical`, `clocks`,
   `routing` and `lvs` open; each stands in `signoff/pending` with its figure
   and cause.
-- **`make signoff` stopped in the route repair.** Its detailed routing of
+- **`make signoff` stops in the route repair.** Its detailed routing of
   the 1,702 rerouted nets stopped in its third pass with DRT-1231 on
   `u_request_splitter.t_entry[1][284]_reg/SE`, a pin of a net that the
-  repairs did not change (Run 12). Commit e965bac destroys that net's wires
-  and routes again, at most three times; it has not yet run on a routed
-  database. The route repair's detailed routing took 34.5 minutes for its
-  first pass at 14 threads.
+  repairs did not change (Run 12). In Run 13 the retry of commit e965bac
+  destroyed that net's wires and routed again in the same session; each
+  attempt began with more violations than the one before (2,595, 4,100
+  and 5,584 after the first pass), the second stopped with DRT-1231 on
+  `u_request_splitter.c_descriptor[67]_reg/SI` and the third on
+  `u_media_queue2.entries[10][21]_reg/SE`, and `make` stopped again with
+  nothing judged. Since commit
+  d7b9358 each attempt runs in a new session from one database written
+  after the incremental global routing, with the nets of every pin named
+  so far unrouted; that has run only as far as the router's setup, on
+  Run 12's repaired routing. Each attempt takes about 70 minutes to its
+  third pass at 14 threads.
 - **Hold.** Run 12 was judged as routed, without route repair: -4.4 ps at SS
   (3 endpoints), -16.1 ps at TT (20) and -24.1 ps at FF (126), against
   -89.1 ps, -79.8 ps and -72.0 ps in Run 10. On that database the route
