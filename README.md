@@ -24,9 +24,9 @@ This is the A0 netlist taken through scan, the clock tree, routing and GDS,
 and judged by the full `signoff run` in both modes at SS, TT and FF. The
 latest judged run is Run 12: `make signoff NUM_THREADS=14 SIGNOFF_CORES=12
 SIGNOFF_FLAGS=--record` on a clean clone, every stage from synthesis through
-the route repair, the stream, the full sign-off run and the own checks
-through `make` in one build folder, with the scripts of commit 3597bab (the
-Run 12 record gives the two restarts and what they kept). The block is **not
+detailed routing through `make` in one build folder, with the scripts of
+commit 3597bab (the Run 12 record gives the two restarts and what they
+kept). The block is **not
 signed off**: the run ended SIGNOFF OPEN (22 passed; open: `routing`,
 `lvs`, `slack`, `clocks`, `electrical`), and every item that failed stands
 in `signoff/pending` with its Run 12 figure and cause. `make` itself stopped
