@@ -28,6 +28,7 @@ PLACE_DENSITY        := 0.65
 HOLD_MARGIN_PS       := 15
 LAYER_ADJUSTMENT     := M2:0.6 M3:0.45 M4-M7:0.15
 DROUTE_END_ITER      := 3
+REPAIR_DROUTE_END_ITER := 8
 GDS_ALLOW_EMPTY      := fake.*
 
 FLOW     := build/flow
@@ -116,7 +117,7 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/hold_repair_fast.tcl flow/clock_finish.tcl flow/corner_report.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_again.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) DROUTE_END_ITER=$(DROUTE_END_ITER)))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_again.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) REPAIR_DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER)))
 $(eval $(call stamp,final,$(REPAIR_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -214,23 +215,11 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	  $(OPENROAD) flow/setup_after_hold.tcl 2>&1 | grep -v STA-1212 > $(@D)/setup_after_hold.log
 	INPUT_DB=$(DROUTE_DB) NETLIST_DIFF=$(@D)/repair_diff.txt OUTPUT_DB=$(@D)/10_3_reroute_global.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_reroute.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_reroute.log
-	@# Detailed routing, again in a new session from the same database after
-	@# DRT-1231, with the named pin's net unrouted too (route_detail_again.tcl)
-	@rm -f $(@D)/extra_pins.txt; touch $(@D)/extra_pins.txt; \
-	for attempt in 1 2 3; do \
-	  echo "route_detail_again.tcl, attempt $$attempt"; \
-	  if INPUT_DB=$(@D)/10_3_reroute_global.odb EXTRA_PINS=$(@D)/extra_pins.txt OUTPUT_DB=$(@D)/10_4_reroute.odb \
-	       STAGE_DIR=$(@D) DROUTE_END_ITER=$(DROUTE_END_ITER) \
-	       $(OPENROAD) flow/route_detail_again.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_detail_again_$$attempt.log; then \
-	    break; \
-	  fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(@D)/route_detail_again_$$attempt.log | head -1); \
-	  if [ -z "$$pin" ] || [ $$attempt -eq 3 ]; then \
-	    echo "route_detail_again.tcl failed (see route_detail_again_$$attempt.log)"; exit 1; \
-	  fi; \
-	  echo "DRT-1231 on $$pin: routing again with its net unrouted"; \
-	  echo "$$pin" >> $(@D)/extra_pins.txt; \
-	done
+	@# Detailed routing of every net again, in a new session (route_detail_again.tcl says why)
+	INPUT_DB=$(@D)/10_3_reroute_global.odb OUTPUT_DB=$(@D)/10_4_reroute.odb \
+	  STAGE_DIR=$(@D) DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER) \
+	  $(OPENROAD) flow/route_detail_again.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_detail_again.log
+	@tail -20 $(@D)/route_detail_again.log
 	@mv $(@D)/10_4_reroute.odb $@
 	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets rerouted)' \
 	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/setup_after_hold.log $(@D)/route_reroute.log

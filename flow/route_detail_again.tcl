@@ -1,53 +1,47 @@
 # ============================================================================
-# route_detail_again.tcl : detailed routing of the nets that the route
-# repair touched
+# route_detail_again.tcl : detailed routing of the repaired database, all
+# nets on their global routes
 # ============================================================================
 
-# Reads the database that route_reroute.tcl wrote, with the touched nets'
-# wires destroyed and their guides in place, and routes in detail.
+# Reads the database that route_reroute.tcl wrote: the touched nets have new
+# guides from the incremental global routing, and every other net keeps the
+# guides of the global route stage. This script destroys the wires of every
+# net and routes the whole block in detail again, in a session of its own.
 #
-# The router can stop with DRT-1231 on a pin that has no access point, on a
-# net that the repairs did not touch: in Run 12 it stopped in its third pass
-# on u_request_splitter.t_entry[1][284]_reg/SE. The Makefile then lists
-# that pin in EXTRA_PINS and runs this script again, at most three times in
-# all, each time in a new session from the same database. In Run 13 the
-# retries ran on in the session of the failed one, and each began with more
-# violations than the one before (2,595, 4,100 and 5,584 after the first
-# pass), though each had only one more net without wires.
+# Why not only the touched nets: in Run 12 and Run 13 the router, routing the
+# touched nets among the standing wires, stopped four times in its third pass
+# with DRT-1231 (a pin without access point), each time on a scan pin of a
+# net that the repairs had not touched. The retries of Run 13, in the same
+# session with the named net unrouted too, stopped on other scan pins. Each
+# of those passes took as long as a pass of the full routing (31 minutes for
+# the first), so routing everything again costs about the same time.
 source [file dirname [info script]]/open_stage.tcl
 
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
-# The wires of the nets of the pins named by earlier attempts
-if {[info exists ::env(EXTRA_PINS)] && [file exists $::env(EXTRA_PINS)]} {
-  set handle [open $::env(EXTRA_PINS)]
-  while {[gets $handle pin_name] >= 0} {
-    if {[string trim $pin_name] eq ""} continue
-    # The router names the pin as the database does, with its brackets
-    # escaped.
-    set slash [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route_detail_again: $pin_name names no cell of the database"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "route_detail_again: $pin_name has no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[llength [$net getGuides]] == 0} {
-      error "route_detail_again: [$net getName] of $pin_name has no guides"
-    }
-    puts "route_detail_again: wires of [$net getName] destroyed for $pin_name"
+# Every net with two or more pins must have guides, or the router leaves it
+# open.
+set destroyed 0
+set unguided  {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  close $handle
+  if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
 }
+if {[llength $unguided] > 0} {
+  error "route_detail_again: [llength $unguided] nets have no guides, first [lindex $unguided 0]"
+}
+puts "route_detail_again: wires of $destroyed nets destroyed"
 
-# The same cap on the router's passes as in detail_route.tcl
+# The same layers as in detail_route.tcl. This is the last routing, so the
+# cap on the router's passes is higher than there: the passes after the
+# fourth work only where violations remain.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
