@@ -331,8 +331,11 @@ bench-depth:
 
 # Every result from a clean checkout to GDS, the full sign-off run, then the
 # project's own checks. An own check that fails stops the target unless its
-# key stands in signoff/pending.
-OWN_CHECKS := targets scan-shift four-state
+# key stands in signoff/pending. check_targets reads the SS parasitics that
+# the full run extracted from the final database; if that file is missing,
+# the check fails.
+OWN_CHECKS  := targets scan-shift four-state
+SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/SS.spef
 
 .PHONY: signoff own-checks
 
@@ -345,7 +348,7 @@ signoff: $(FINAL_GDS)
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > $(FLOW)/own_$$check.log 2>&1; then \
+	  if $(MAKE) $$check TARGETS_SPEF=$(SIGNOFF_SPEF) > $(FLOW)/own_$$check.log 2>&1; then \
 	    echo "PASS $$check"; \
 	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
 	    echo "OPEN $$check (listed in signoff/pending)"; \
