@@ -119,7 +119,7 @@ Other targets:
 |---|---|
 | `make flow` | synthesis, scan, floorplan, power grid, global and detailed placement |
 | `make clock-tree`, `global-route`, `detail-route`, `final`, `gds` | the later stages, each from the one before |
-| `make route-repair` | slew, setup and hold repair on the extracted routes in sessions of one corner each, the changes applied to the routed database as a netlist diff, then rerouting of the touched nets; the final stage starts from it |
+| `make route-repair` | slew, setup and hold repair on the extracted routes in sessions of one corner each, the changes applied to the routed database as a netlist diff, incremental global routing of the touched nets, then detailed routing of every net again in a new session; the final stage starts from it |
 | `make signoff` | every stage from a clean checkout to GDS, the full `signoff run`, then the own checks |
 | `make targets` | utilization, SLVT share, insertion delay and skew of each clock, and port-path slack against the B0 margin |
 | `make scan-shift` | a gate-level shift through every scan chain |
