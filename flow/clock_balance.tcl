@@ -126,6 +126,22 @@ set port_tolerance 10.0
 set port_limit     6
 set port_rounds    3
 
+# Side of the grid's squares, in database units (1,000 a micron). Grouped by
+# leaf net alone, the buffers sat at the middle of sinks up to 35 um apart,
+# SRAM clock pins among registers, and on the routed database of Run 16 with
+# the flow's extraction 78 sink clock pins had more than 60 ps of slew at SS
+# (up to 319.8 ps, at release_first_line[7]_reg/CLK, whose BUFx2 drove the
+# two clock pins of an SRAM as well); sign-off read 52 clock pins over
+# 60 ps at TT. With the grid and the SRAM drivers below, the tree step on
+# Run 16's placement gave no clock pin over 53 ps at SS on placement
+# parasitics (Run 17).
+set port_square 15000
+
+# The buffer that drives an SRAM's clock pins: each pin is 25 fF in the
+# macros' Liberty, and the fakeregfile has two. A BUFx2 gave them 230 ps of
+# slew at SS on placement parasitics.
+set macro_cell BUFx12_ASAP7_75t_L
+
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -266,8 +282,18 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
     set short [expr {-$offset}]
     if {$short <= $port_tolerance} continue
     set count [expr {min($port_limit, max(1, int(floor($short / $balance_step))))}]
-    set net   [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    dict lappend groups [list [$net getName] $count] $sink
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set net   [$iterm getNet]
+    # A group shares one leaf net, one count and one square of the grid, and
+    # an SRAM's clock pins form a group of their own.
+    if {[[$inst getMaster] isBlock]} {
+      set place [list macro $inst_name]
+    } else {
+      lassign [pin_center $iterm] x y
+      set place [list [expr {$x / $port_square}] [expr {$y / $port_square}]]
+    }
+    dict lappend groups [list [$net getName] $count $place] $sink
   }
   set over 0
   foreach offset $offsets {
@@ -281,7 +307,7 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
 
   set inserted 0
   dict for {key sinks} $groups {
-    lassign $key net_name count
+    lassign $key net_name count place
     # Round 1 gives the full count; later rounds top up by one.
     if {$round > 1} {
       set count 1
@@ -301,7 +327,13 @@ for {set round 1} {$round <= $port_rounds + 1} {incr round} {
     set location [list [expr {$sum_x / $n / 1000.0}] [expr {$sum_y / $n / 1000.0}]]
     for {set i 0} {$i < $count} {incr i} {
       set index [expr {$port_added + $inserted}]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      # Each new buffer drives the sinks, so the last one drives the SRAM's
+      # clock pins.
+      set this_cell $cell
+      if {[lindex $place 0] eq "macro" && $i == $count - 1} {
+        set this_cell $macro_cell
+      }
+      insert_buffer -buffer_cell $this_cell -load_pins $pins -location $location \
         -buffer_name port_balance_$index -net_name port_balance_net_$index
       incr inserted
     }

@@ -56,9 +56,15 @@ delete_generated_clock [get_clocks axil_clk]
 # and 140.0 ps of skew on Run 12's routed database). Without the padding
 # (-no_insertion_delay, Run 15) they arrived between 289 and 457 ps, and
 # clock_balance.tcl delays the early branches towards the mean.
+#
+# The tree's buffers are SLVT. With LVT BUFx12 the routed database of Run 16
+# read core_clk's mean arrival at 364.5 ps on the flow's extraction, over
+# the 350 ps target; on its placement, with the tree step alone and
+# placement parasitics, the mean went from 393.0 ps with LVT to 347.2 ps
+# with SLVT buffers (Run 17), and the SLVT share there from 7.0% to 10.1%.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list BUFx12_ASAP7_75t_L \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
   -no_insertion_delay \
   -repair_clock_nets
