@@ -117,7 +117,7 @@ and the commit it ran on, and planned means that it has not been made yet.
      - floorplan check on the globally placed database, in ``make ci``;
        sign-off ``macros`` and ``placement`` on the routed database
      - passes (``make ci`` at 6baf7b3; sign-off ``macros`` and ``placement``
-       on the routed database of Run 12)
+       on the routed databases of Runs 12 and 16)
    * - 7
      - A registered ready repeats beats or halves the port rate
      - If ``media0_ready`` only enters a flip-flop, the head register changes
@@ -133,10 +133,14 @@ and the commit it ran on, and planned means that it has not been made yet.
        (Run 06), through the head register's clock gate, and rose to
        149.7 ps with the head registers off the gates (Run 07, global
        route). On the routed databases of Runs 07, 08, 10 and 12 with
-       sign-off's SS parasitics, every port path of the B0 budgets has at
-       least 140 ps; in Run 12 the least is 168.2 ps, on the media inputs.
-       The same check reads the AXI4-Lite inputs over both capturing clocks
-       since commit 8983016 (+3.5 ps in Run 12, as sign-off reads)
+       sign-off's SS parasitics, every port path of the B0 budgets had at
+       least 140 ps; in Run 12 the least was 168.2 ps, on the media inputs.
+       On the routed database of Run 16 the media inputs keep 134.5 ps,
+       5.5 ps short, because ``media2_ready`` passes two hold cells
+       (106.4 ps) before its logic; the other interfaces keep 156.9 ps or
+       more. The same check reads the AXI4-Lite inputs over both capturing
+       clocks since commit 8983016 (+26.8 ps in Run 16). Open for the media
+       inputs
    * - 8
      - A port accepts a transfer in the first cycle of reset
      - In the cycle in which the reset pipeline asserts, ``ingress_ready``,
@@ -160,23 +164,24 @@ and the commit it ran on, and planned means that it has not been made yet.
        first tree is checked against the insertion delay and skew targets
        (section 6).
      - ``scripts/check_targets.tcl`` on the tree (Runs 06 and 07), and on
-       the routed databases with sign-off's SS parasitics (Runs 07, 08 and
-       10); sign-off ``clocks``
-     - fails. The builder puts the clock gates on its macro tree and pads
-       the register tree with delay buffers to their subtrees' latency. On
-       the routed database of Run 12, core_clk insertion is 526.2 ps at most
-       (mean 447.3 ps) and skew 140.0 ps, against 350 and 80 ps; axil_clk
-       insertion is 421.7 ps against 420 and its skew 37.1 ps passes. 303 of
-       1,080 core_clk port registers lie more than 47 ps from the mean
-       arrival at SS (59.1 ps at most), all of them before it: the late
-       clock gate branches pull the mean of all sinks above the ungated
-       registers. Since commit 858934f the tree is built without the
-       builder's padding and the early branches are delayed towards the
-       mean of all sinks; on Run 12's placement at global routing (Run 15,
-       global-route parasitics) the core_clk sinks arrive from 410.1 to
-       506.0 ps, where the padded tree read 457.5 to 612.0 ps, and every
-       port register lies within 31.4 ps of the mean. Not yet routed or
-       judged by sign-off
+       the routed databases with sign-off's SS parasitics (Runs 07, 08, 10,
+       12 and 16); sign-off ``clocks``
+     - fails. With the builder's padding (up to commit 5fc85c5), core_clk
+       insertion was 526.2 ps at most and skew 140.0 ps on the routed
+       database of Run 12, and 303 of 1,080 port registers lay more than
+       47 ps before the mean arrival. With the tree of commit 858934f,
+       built without the padding and with the early branches delayed
+       towards the mean, the routed database of Run 16 reads core_clk
+       insertion 439.0 ps at most (mean 364.7 ps) and skew 96.6 ps, and
+       axil_clk 419.6 ps and 76.3 ps, with sign-off's SS parasitics; every
+       port register lies within 35.8 ps of the mean (sign-off ``clocks``
+       passes port skew), but 52 clock pins exceed 60 ps of slew at TT,
+       behind balance buffers that drive SRAM clock pins among registers.
+       Commit 3148ec2 groups those buffers by 15 um squares, gives SRAM
+       pins a BUFx12 and builds the tree with SLVT buffers; at the tree
+       step on placement parasitics (Run 17) core_clk then reads a mean of
+       347.2 ps and a skew of 53.2 ps, with no clock pin over 53 ps of
+       slew. Not yet routed or judged
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin
@@ -186,10 +191,10 @@ and the commit it ran on, and planned means that it has not been made yet.
        the block, and the feed points are handed over (section 7.7).
      - sign-off ``ir`` with the bump sites of Specification, Table 11, as
        power sources
-     - passes on the routed databases of Runs 10 and 12, with the grid of
-       section 5.5: 1.82% on VDD and 2.29% on VSS, at the register
-       file ``u_sequence_unit.u_state0``. Runs 07 and 08, with the older
-       grid, read 5.3% and 4.8%. The figures are estimates, since the SRAM
+     - passes on the routed databases of Runs 10, 12 and 16, with the grid
+       of section 5.5: 1.82% on VDD and 2.30% on VSS in Run 16, at the
+       register file ``u_sequence_unit.u_state0``. Runs 07 and 08, with the
+       older grid, read 5.3% and 4.8%. The figures are estimates, since the SRAM
        power is assumed
    * - 11
      - A late fill after a core reset serves another page

@@ -550,11 +550,14 @@ so every register on a port path must see its clock within 5% of the period
 (47 ps) of that mean.
 
 The tree is built by OpenROAD's clock tree builder from the ``clk`` pin at the
-south-west corner, with clock wires estimated on M5 and BUFx12 buffers,
+south-west corner, with clock wires estimated on M5 and SLVT BUFx12 buffers,
 without the builder's latency padding of its register tree against the clock
 gates' subtrees. Buffers in front of the early branches (ungated registers,
 SRAM clock pins and clock gates) then bring them towards the mean arrival of
 all ``core_clk`` sinks, since no buffer can make a late branch earlier. The
+buffers in front of ungated registers are shared only by registers of one
+leaf within a 15 um square, and each SRAM's clock pins, 25 fF each, take a
+BUFx12 of their own, so that no clock pin exceeds its 60 ps slew limit. The
 east-edge port registers and the payload buffer lie farthest from the root. A
 hand-built trunk is kept only as a fallback, because the builder does not
 balance gated branches below a trunk that it did not build.

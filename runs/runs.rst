@@ -34,4 +34,6 @@ count of judged markers of its ``drc`` check.
    13   38e68a0   route repair     \-       \-       \-      \-         \-     \-         13_route_repair_retry
    14   5fc85c5   global route     +0.5     0.0      \-      0          \-     9,535      14_port_balance
    15   858934f   global route     +0.3     0.0      \-      0          \-     9,562      15_tree_without_padding
+   16   92a5aa8   sign-off         -3.8     -3.8     0       0          0      9,588      16_end_to_end
+   17   3148ec2   tree step        \-       \-       \-      \-         \-     \-         17_balance_groups
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

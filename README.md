@@ -11,8 +11,8 @@ counters sit behind AXI4-Lite. The block is laid out flat in ASAP7 at 1.06 GHz
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture shows the routed block of Run 12 (`make picture
-PICTURE_DB=...` on its final database): the ten macros in grey, flip-flops
+The picture shows the routed block of Run 16 (the commands of `make
+picture` on its final database): the ten macros in grey, flip-flops
 coloured by unit (parser blue, splitter red, media queues green, payload
 buffer orange, AXI4-Lite yellow, completion pink), and other cells in light
 grey. Ingress enters on the west edge and the media ports leave on the east
@@ -22,29 +22,30 @@ edge.
 
 This is the A0 netlist taken through scan, the clock tree, routing and GDS,
 and judged by the full `signoff run` in both modes at SS, TT and FF. The
-latest judged run is Run 12: `make signoff NUM_THREADS=14 SIGNOFF_CORES=12
-SIGNOFF_FLAGS=--record` on a clean clone, every stage from synthesis through
-detailed routing through `make` in one build folder, with the scripts of
-commit 3597bab (the Run 12 record gives the two restarts and what they
-kept). The block is **not
-signed off**: the run ended SIGNOFF OPEN (22 passed; open: `routing`,
-`lvs`, `slack`, `clocks`, `electrical`), and every item that failed stands
-in `signoff/pending` with its Run 12 figure and cause. `make` itself stopped
-in the route repair's detailed routing (DRT-1231, a pin without an access
-point), so the final stage, the stream, the sign-off run and the own checks
-ran outside `make`, by its commands, on the database of detailed routing:
-the judged block has no repair after routing, as in Run 10. Run 13 ran
-`make signoff` again in the same build folder from the route repair, with
-the retry of commit e965bac; the route repair's routing stopped three times
-on DRT-1231 and `make` with it, so nothing new was judged (Run 13 record).
+latest judged run is Run 16: `make signoff NUM_THREADS=14 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` in one build folder, started empty, in which `make`
+ran every stage from synthesis through the route repair, the stream, the
+full sign-off run and the own checks, with the stage scripts of commit
+92a5aa8 (the Run 16 record gives its one restart and what it kept). The
+block is **not signed off**: two sign-off items stay open, each in
+`signoff/pending` with its Run 16 figure and cause:
 
-Since Run 12 the clock stage has changed (commits dd7a121, 5fc85c5 and
-858934f: parasitics before the constraints, and a tree without the
-builder's latency padding whose early branches are delayed towards the mean
-arrival). Runs 14 and 15 took Run 12's placement through global routing
-with them; no database built with them has yet been routed in detail or
-judged, so the figures below are still Run 12's unless a row says
-otherwise.
+- `slack`: setup -3.8 ps at SS on one endpoint, launched by an SRAM clock
+  pin with 190 ps of slew; hold passes in both modes at every corner;
+- `clocks`: 52 clock pins over the 60 ps slew limit at TT (208.9 ps at
+  worst), from the balance buffers in front of the ungated sinks; port skew
+  passes.
+
+The own check `targets` stands in `signoff/pending` too (core_clk insertion
+delay and skew, and the media inputs' port-path slack for B0). Routing is
+clean, LVS finds no short or open, and slew on data pins passes. The run
+itself printed SIGNOFF FAIL, because those three items had
+pending rows from Run 12 that no longer fail; the rows were then removed.
+
+Commit 3148ec2, after Run 16, changes the clock tree: SLVT tree buffers,
+and balance buffers grouped by 15 um squares with a BUFx12 for each SRAM's
+clock pins. It has been run only to the tree step (Run 17), so the figures
+below are Run 16's unless a row says otherwise.
 
 The RTL is frozen at commit 69aeb03; after it, an RTL change needs a reason
 from a report, a review or a failing test. One change has been made since,
@@ -54,8 +55,9 @@ edges, with a multicycle hold on that path, because Run 08 read setup
 `u_clock_reset.axil_reset_sampled_reg/D`, a window that no repair can open.
 The specification lists it under its freeze. Run 10 then read -29.9 ps of
 setup at SS there; since commit 425b878 the clock stage delays that
-register's clock by two buffers of useful skew, and Run 12 reads
-+3.5 ps at SS there, +13.5 ps at TT and +22.7 ps at FF.
+register's clock by buffers of useful skew: Run 12 read +3.5 ps at SS
+there, +13.5 ps at TT and +22.7 ps at FF, and in Run 16 it is the worst
+setup path at TT (+37.7 ps) and FF (+45.0 ps).
 
 The block is flat, so the flat timing across a hierarchy that the specification
 asks of hierarchical designs does not apply.
@@ -67,30 +69,30 @@ power and drop figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress rate, workload run | at least 271 Gb/s | 271.5 Gb/s | sign-off `bench`, Run 12 |
-| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench`, Run 12 |
-| Cells | about 50,000 | 45,831 flat after synthesis, 60,196 placed with the tree and hold buffers | Run 12 |
-| Die aspect ratio | 1.58 to 1.62 | 1.600 (231.552 x 144.720 um) | sign-off `goals`, Run 12 |
-| Starting utilization | 54% | 52.2% at the floorplan (Run 08), 58.7% routed | `check_targets.tcl`, Run 12 |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | +3.5 ps at SS, +13.5 ps at TT, +22.7 ps at FF, each on `axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg/D` | sign-off, Run 12 |
-| Hold at SS and FF | no negative slack | -4.4 ps at SS (3 endpoints), -16.1 ps at TT (20), -24.1 ps at FF (126), as routed without route repair | sign-off, Run 12 |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 526.2 ps and 421.7 ps at most (mean 447.3 ps and 397.8 ps) | `check_targets.tcl`, sign-off SS parasitics, Run 12 |
-| Skew | 80 ps | 140.0 ps core_clk, 37.1 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics, Run 12 |
-| Port registers from the mean arrival | 47 ps | core_clk 59.1 ps at SS, 303 of 1,080 over | sign-off `clocks`, Run 12 |
-| Clock pin slew at TT | 60 ps | passes | sign-off `clocks`, Run 12 |
-| Port-path setup slack for B0 | at least 140 ps | 168.2 ps or more (media inputs the least) | `check_targets.tcl`, sign-off SS parasitics, Run 12 |
-| SLVT share | at most 28% | 7.7% | `check_targets.tcl`, Run 12 |
-| Global routing overflow | none | none, 23.1% usage | Run 12 |
-| Detailed routing | clean | 22 markers, 6 shorts after four passes | sign-off `routing`, Run 12 |
-| DRC | clean | 0 judged markers on 72 of 360 windows | sign-off `drc`, Run 12 |
-| LVS | clean | 3 shorts | sign-off `lvs`, Run 12 |
-| Power, workload at 943 ps | no target | 95.5 mW | sign-off `power`, Run 12 |
-| Static IR drop at the bump sites | 3% a rail | 1.82% VDD, 2.29% VSS | sign-off `ir`, Run 12 |
-| Line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, Run 10 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants`, Run 10 |
-| Bench on both netlists, random and all-ones starts | passes | 24 of 24 | sign-off `gatesim`, Run 12 |
-| Scan shift, every chain | passes | 8 chains of 1,471 or 1,472 flip-flops | `scan_shift_sim.py` on the Run 12 database |
-| No control output unknown after reset | passes | 18 outputs known for 320 cycles | `four_state_reset.py` on the Run 12 database |
+| Ingress rate, workload run | at least 271 Gb/s | 271.5 Gb/s | sign-off `bench`, Run 16 |
+| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench`, Run 16 |
+| Cells | about 50,000 | 45,831 flat after synthesis, 60,766 routed with the tree, hold and repair buffers | Run 16 |
+| Die aspect ratio | 1.58 to 1.62 | 1.600 (231.552 x 144.720 um) | sign-off `goals`, Run 16 |
+| Starting utilization | 54% | 52.2% at the floorplan (Run 08), 58.7% routed | `check_targets.tcl`, Run 16 |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | -3.8 ps at SS (1 endpoint, `u_address_translator.u_way3.u_mem/rd_out[0]` to `u_address_translator.s_turn_next[1]_reg/D`), +37.7 ps at TT, +45.0 ps at FF | sign-off, Run 16 |
+| Hold at SS and FF | no negative slack | +21.7 ps at SS, +19.0 ps at TT, +14.0 ps at FF in the functional mode; +5.5 ps at FF in the shift mode | sign-off, Run 16 |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 439.0 ps and 419.6 ps at most (mean 364.7 ps and 370.2 ps) | `check_targets.tcl`, sign-off SS parasitics, Run 16 |
+| Skew | 80 ps | 96.6 ps core_clk, 76.3 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics, Run 16 |
+| Port registers from the mean arrival | 47 ps | core_clk 35.8 ps at SS, none of 1,080 over | sign-off `clocks`, Run 16 |
+| Clock pin slew at TT | 60 ps | 208.9 ps at `release_first_line[7]_reg/CLK`, 52 of 11,774 pins over | sign-off `clocks`, Run 16 |
+| Port-path setup slack for B0 | at least 140 ps | 134.5 ps on the media inputs, 156.9 ps or more on the others | `check_targets.tcl`, sign-off SS parasitics, Run 16 |
+| SLVT share | at most 28% | 6.0% | `check_targets.tcl`, Run 16 |
+| Global routing overflow | none | none, 22.89% usage | Run 16 |
+| Detailed routing | clean | clean: 0 violations, 0 shorts, 0 of 61,457 nets open | sign-off `routing`, Run 16 |
+| DRC | clean | 0 judged markers on 72 of 360 windows | sign-off `drc`, Run 16 |
+| LVS | clean | 0 shorts, 0 opens (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, Run 16 |
+| Power, workload at 943 ps | no target | 96.3 mW, 75.7 mW of it the SRAMs' assumed power | sign-off `power`, Run 16 |
+| Static IR drop at the bump sites | 3% a rail | 1.82% VDD, 2.30% VSS | sign-off `ir`, Run 16 |
+| Line and branch coverage | at least 90% | 100% and 100% (1,000 lines, 455 branches) | sign-off `coverage`, Run 16 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants`, Run 16 |
+| Bench on both netlists, random and all-ones starts | passes | 24 of 24 | sign-off `gatesim`, Run 16 |
+| Scan shift, every chain | passes | 8 chains of 1,471 or 1,472 flip-flops | `make scan-shift` in `make signoff`, Run 16 |
+| No control output unknown after reset | passes | 18 outputs known for 320 cycles | `make four-state` in `make signoff`, Run 16 |
 
 ## Tools
 
@@ -136,75 +138,43 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
-- **Not signed off.** Run 12 left `slack`, `electrical`, `clocks`,
-  `routing` and `lvs` open; each stands in `signoff/pending` with its figure
-  and cause.
-- **`make signoff` stops in the route repair.** Its detailed routing of
-  the 1,702 rerouted nets stopped in its third pass with DRT-1231 on
-  `u_request_splitter.t_entry[1][284]_reg/SE`, a pin of a net that the
-  repairs did not change (Run 12). In Run 13 the retry of commit e965bac
-  destroyed that net's wires and routed again in the same session; each
-  attempt began with more violations than the one before (2,595, 4,100
-  and 5,584 after the first pass), the second stopped with DRT-1231 on
-  `u_request_splitter.c_descriptor[67]_reg/SI` and the third on
-  `u_media_queue2.entries[10][21]_reg/SE`, and `make` stopped again with
-  nothing judged. Since commit
-  d7b9358 each attempt runs in a new session from one database written
-  after the incremental global routing, with the nets of every pin named
-  so far unrouted; that has run only as far as the router's setup, on
-  Run 12's repaired routing. Each attempt takes about 70 minutes to its
-  third pass at 14 threads.
-- **Hold.** Run 12 was judged as routed, without route repair: -4.4 ps at SS
-  (3 endpoints), -16.1 ps at TT (20) and -24.1 ps at FF (126), against
-  -89.1 ps, -79.8 ps and -72.0 ps in Run 10. On that database the route
-  repair read -4.4 ps at SS and brought hold at SS and FF to +15 ps in its
-  own view, with 12 and 796 hold cells, before its routing stopped.
-- **The port reference before the parasitics.** The SDC's `at_mean_arrival`
-  picks the register at the mean clock arrival as the reference of the port
-  budgets, from the arrivals at the moment the SDC is read. Up to commit
-  6baf7b3 the clock stage and global routing read the SDC before their
-  parasitics, so the reference came from arrivals without wire parasitics
-  (80 ps early on Run 12's routed database). Since commit dd7a121 every
-  stage after the tree reads its parasitics first. On Run 12's placement
-  (Run 14, to global routing) the clock stage's setup repair then ended at
-  +0.1 ps with 79 resizes, where Run 12's ended at -28.2 ps after 847, and
-  global routing read setup +0.5 ps at SS where Run 12 read -93.8 ps. No
-  run has yet routed and judged a database built this way.
-- **`check_targets.tcl` read one path group.** Up to commit 8983016 it took
-  the first path that `find_timing_paths` returned for each interface, one
-  for each capturing clock, so the AXI4-Lite inputs were read against
-  `axil_clk` alone (+651.5 ps in Run 10, where sign-off read -29.9 ps from
-  `axil_rst_n` to a `core_clk` register). It now takes the least slack over
-  all of them; on the clock tree database of Run 12 the AXI4-Lite inputs
-  read -7.9 ps where the old script read +638.4 ps.
-- **Clock tree.** On the routed database of Run 12, core_clk misses its
-  insertion delay (526.2 ps against 350) and skew (140.0 ps against 80),
-  and axil_clk its insertion delay (421.7 ps against 420), with sign-off's
-  SS parasitics; the core_clk port registers spread 59.1 ps from the mean
-  arrival at SS against 47 ps (303 of 1,080), all before it. The builder
-  treated the clock gates as macros and padded the register tree and the
-  gates' feeds with delay buffers to their subtrees' latency, and the late
-  gate branches pulled the mean of all sinks above the port registers.
-  Commits 5fc85c5 and 858934f build the tree without that padding and
-  delay the early branches (ungated registers, SRAM clock pins, clock
-  gates) towards the mean of all sinks. On Run 12's placement at global
-  routing (Run 15, global-route parasitics, func mode, late arrivals) the
-  core_clk sinks then arrive from 410.1 to 506.0 ps (mean 438.4 ps) where
-  the padded tree read 457.5 to 612.0 ps (mean 529.0 ps), and every port
-  register lies within 31.4 ps of the mean. Global-route parasitics read
-  clock arrivals later than sign-off's extraction, and the tree has not
-  yet been routed or judged; whether it meets 350 and 80 ps is open. The
-  latest sink is an SRAM read clock, on which the balance's buffers
-  overshoot.
-- **Detailed routing** stops after four passes, which took 1 hour 42 minutes
-  at 14 threads and left 22 violations, 6 of them shorts (Run 12).
-- **Slew.** 19 data pins exceed 320 ps at SS on the routed database (worst
-  360.6 ps), left for the route repair, which stopped before it wrote a
-  database (Run 12).
+- **Not signed off.** Run 16 left `slack` (setup -3.8 ps at SS on one
+  endpoint) and `clocks` (clock pin slew at TT) open, and the own check
+  `targets`; each stands in `signoff/pending` with its figure and cause.
+  Both sign-off items come from the balance buffers in front of the ungated
+  sinks: single BUFx2 or BUFx4 cells drove groups that mixed registers with
+  SRAM clock pins of 25 fF each, up to 58 fF. Commit 3148ec2 groups those
+  sinks by 15 um squares as well as by leaf net and drives each SRAM's
+  clock pins with a BUFx12; on Run 16's placement, with the tree step alone
+  and placement parasitics, no clock pin then exceeds 53 ps of slew at SS
+  (74 did). It has not yet been routed or judged.
+- **Clock tree targets.** On Run 16's routed database with sign-off's SS
+  parasitics, core_clk insertion is 439.0 ps at most (mean 364.7 ps)
+  against 350 ps and its skew 96.6 ps against 80 ps; axil_clk meets both
+  (419.6 ps, 76.3 ps). The three latest core_clk sinks sit behind the one
+  slow balance buffer above, and the rest arrive by 401.0 ps. Commit
+  3148ec2 also builds the tree with SLVT BUFx12: at the tree step on
+  placement parasitics the mean fell from 393.0 to 347.2 ps and the SLVT
+  share rose from 7.0% to 10.1% (Run 17). Whether the routed tree meets
+  350 and 80 ps is open; the tree is frozen for B0, so it must meet them
+  in A0.
+- **Media inputs' margin for B0.** The worst media input path keeps
+  134.5 ps against the 140 ps that the B0 budget change needs (168.2 ps in
+  Run 12): `media2_ready` passes two hold cells of 106.4 ps in all before
+  its logic. The hold repair on the inputs and the B0 margin pull against
+  each other there; no change has been tried yet.
+- **The route repair's reading of setup.** The route repair repaired
+  `u_address_translator.s_turn_next[1]_reg/D` to +0.7 ps on the flow's own
+  extraction, where sign-off read -3.8 ps on the rerouted block. The
+  repair does not yet leave a margin for that difference.
+- **Detailed routing** in its own stage stops after four passes (24
+  violations in Run 16); only the route repair's routing of every net,
+  with up to nine passes, reaches the final database, and it ended with
+  none after seven (1 hour 37 minutes at 14 threads).
 - **Utilization** starts at 52.2% rather than 54%, because the macro band sets
   the core's height at 1.6:1. The flat netlist is 45,821 cells (sign-off's
-  synthesis, Run 12), 8.4%
-  short of the planned 50,000 at the deepest accepted media queue.
+  synthesis, Run 16), 8.4% short of the planned 50,000 at the deepest
+  accepted media queue.
 - **One mutant survives**, a stage T write pointer bit
   (`request_splitter.sv:431`). It changes no output for any input, since the
   comparison it feeds has the same result for every pointer value, but
@@ -215,6 +185,9 @@ copy of the database and requires the check to fail on it.
 - **A stream of atomics alone** runs at about 172 Gb/s, because every atomic is
   stored in bank 0 of the payload buffer.
 - **The die outline** is not yet a locked goal on `die_area_um2`.
+- **Repeated code.** `duplicates` lists the `detailed_route` call that
+  `flow/detail_route.tcl` and `flow/route_detail_again.tcl` share, and two
+  buffer insertion loops of the same shape in `flow/clock_balance.tcl`.
 
 ## Layout of the repository
 
