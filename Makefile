@@ -26,6 +26,7 @@ CORE_UTILIZATION     := 0.54
 DIE_ASPECT           := 1.6
 PLACE_DENSITY        := 0.65
 HOLD_MARGIN_PS       := 15
+ROUTE_SETUP_MARGIN_PS := 10
 LAYER_ADJUSTMENT     := M2:0.6 M3:0.45 M4-M7:0.15
 DROUTE_END_ITER      := 3
 REPAIR_DROUTE_END_ITER := 8
@@ -117,7 +118,7 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/hold_repair_fast.tcl flow/clock_finish.tcl flow/corner_report.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_again.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) REPAIR_DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER)))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_again.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) REPAIR_DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER)))
 $(eval $(call stamp,final,$(REPAIR_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -204,13 +205,13 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	@rm -f $@ && mkdir -p $(@D)
 	INPUT_DB=$(DROUTE_DB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(OPENROAD) flow/extract_routes.tcl 2>&1 | grep -v STA-1212 > $(@D)/extract_routes.log
-	$(CLOCK_SETTINGS) CORNERS=slow HOLD_BUFFER_PERCENT=20 INPUT_DB=$(DROUTE_DB) ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) CORNERS=slow HOLD_BUFFER_PERCENT=20 INPUT_DB=$(DROUTE_DB) ROUTED_SPEF=$(@D)/routed.spef \
 	  NETLIST_STATE=$(@D)/routed_netlist.txt OUTPUT_DB=$(@D)/10_1_repair_slow.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
 	$(CLOCK_SETTINGS) CORNERS=fast HOLD_BUFFER_PERCENT=20 INPUT_DB=$(@D)/10_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/10_2_hold_fast.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
-	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/10_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/10_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  NETLIST_STATE=$(@D)/routed_netlist.txt NETLIST_DIFF=$(@D)/repair_diff.txt STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/setup_after_hold.tcl 2>&1 | grep -v STA-1212 > $(@D)/setup_after_hold.log
 	INPUT_DB=$(DROUTE_DB) NETLIST_DIFF=$(@D)/repair_diff.txt OUTPUT_DB=$(@D)/10_3_reroute_global.odb STAGE_DIR=$(@D) \

@@ -45,7 +45,10 @@ netlist_state_write $block $::env(NETLIST_STATE)
 # Slew and capacitance first: Run 07 left 91 pins over the 320 ps slew
 # limit at SS on its extracted routes.
 repair_design
-repair_timing -setup -repair_tns 100
+# Setup is repaired to a margin over the flow's extraction: in Run 16 the
+# repair brought u_address_translator.s_turn_next[1]_reg/D to +0.7 ps here,
+# and sign-off read -3.8 ps there after the routing of every net again.
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
 # On Run 08's routed database the repair reached a cap of 10% new buffers
 # (6,774) with 2.4 ns of hold miss left in the flow's two-corner view, and
 # the cap's error (RSZ-0060) stopped the stage. Reaching the cap ends the

@@ -18,7 +18,8 @@ read_spef -corner slow $::env(ROUTED_SPEF)
 
 # Hold buffers placed with the FF view can fall on paths that bind at SS.
 # Buffer removal would undo the FF repair, which this session cannot see.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# The same setup margin as in route_repair.tcl.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $::env(SETUP_MARGIN_PS)
 puts [format "after setup repair: setup %.1f ps at SS, hold %.1f ps at SS" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow]]
 
