@@ -242,6 +242,14 @@ Checks after the run
 The pending list was then brought up to date from this run (commit
 4f2cf62): the rows of ``routing``, ``lvs`` and ``electrical`` removed, and
 those of ``slack``, ``clocks`` and ``targets`` rewritten with Run 16's
-figures and causes. The reading of the flow's extraction above and the
+figures and causes. With that list, ``signoff run --only
+slack,clocks,electrical,lvs,routing -j 4`` on the same database and GDS
+passed the three whose rows were removed and left the other two open under
+their new rows, none failed:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL request_decoder (not signed off): 3 passed; open: slack,
+   clocks The reading of the flow's extraction above and the
 paths quoted come from short OpenSTA and odb scripts on the run's
 databases, which are not in the repository.

@@ -70,6 +70,27 @@ sign-off's extraction of the routed block (393.8 against 364.7 ps). The
 grouping alone was tried first: it left 22 clock pins over 60 ps, all of
 them SRAM clock pins (up to 230.8 ps), until their driver became a BUFx12.
 
-Whether the routed block meets 350 ps of insertion and 80 ps of skew, and
-what the SLVT buffers do to hold at FF, is open until Run 18 (``make
-signoff`` at commit 3148ec2) is routed and judged.
+Run 18, in progress
+===================
+
+Run 18 is ``make signoff NUM_THREADS=14 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`` at commit 3148ec2, in a build folder of its own
+into which Run 16's stages from synthesis through placement were copied
+with their input stamps (their inputs are the same). ``make`` kept them and
+ran from the clock stage. Flow figures at SS, as in the Run 16 record:
+
+.. table:: Table 2. Run 18 stages so far
+
+   ==================  ==========  ==========  ==========  ========  ======  =======
+   Stage               Setup WNS   Hold SS     Hold FF     Cells     SLVT    Minutes
+   ==================  ==========  ==========  ==========  ========  ======  =======
+   clock tree, repair  -5.1        +7.4        +5.1        60,572    8.5%    15
+   global route        +0.4        +0.8        \-          60,599    8.6%    13
+   ==================  ==========  ==========  ==========  ========  ======  =======
+
+The tree step matched Run 17's third column (969 balance buffers, 62 at
+the gates). The clock stage's FF hold session started at -23.0 ps on 546
+endpoints, against -19.6 ps on 411 in Run 16. Global routing ended with no overflow and
+584,975 um of wire. Detailed routing started at 08:14 and had not ended
+when these figures were written. Whether the routed block meets 350 ps of
+insertion and 80 ps of skew is open until Run 18 is routed and judged.

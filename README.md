@@ -44,8 +44,11 @@ pending rows from Run 12 that no longer fail; the rows were then removed.
 
 Commit 3148ec2, after Run 16, changes the clock tree: SLVT tree buffers,
 and balance buffers grouped by 15 um squares with a BUFx12 for each SRAM's
-clock pins. It has been run only to the tree step (Run 17), so the figures
-below are Run 16's unless a row says otherwise.
+clock pins. It has been run to the tree step (Run 17), and `make signoff` at that
+commit (Run 18) had reached detailed routing, with setup +0.4 ps and hold
++0.8 ps at SS and no overflow at global routing, when these figures were
+written. Commit 0de2737 then adds a 10 ps setup margin to the route repair.
+The figures below are Run 16's unless a row says otherwise.
 
 The RTL is frozen at commit 69aeb03; after it, an RTL change needs a reason
 from a report, a review or a failing test. One change has been made since,
@@ -112,8 +115,8 @@ make ci
 lock,design,bench,coverage,mutants`, the unit benches, the flow through global
 placement with its own checks, the floorplan and scan check with its planted
 faults, and `signoff run --early` on the placed database. On a clean clone
-it took 12 minutes on 15 cores shared with a detailed routing run (commit
-6454514), and about 15 minutes alone (commit 69aeb03).
+it took 13 minutes on 15 cores shared with a clock stage and a sign-off run
+(commit 4f2cf62), and about 15 minutes alone (commit 69aeb03).
 
 Other targets:
 
