@@ -250,6 +250,8 @@ their new rows, none failed:
 .. code-block:: text
 
    SIGNOFF PARTIAL request_decoder (not signed off): 3 passed; open: slack,
-   clocks The reading of the flow's extraction above and the
-paths quoted come from short OpenSTA and odb scripts on the run's
-databases, which are not in the repository.
+   clocks
+
+The reading of the flow's extraction above and the paths quoted come from
+short OpenSTA and odb scripts on the run's databases, which are not in the
+repository.
