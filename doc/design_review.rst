@@ -117,7 +117,7 @@ and the commit it ran on, and planned means that it has not been made yet.
      - floorplan check on the globally placed database, in ``make ci``;
        sign-off ``macros`` and ``placement`` on the routed database
      - passes (``make ci`` at 6baf7b3; sign-off ``macros`` and ``placement``
-       on the routed databases of Runs 12 and 16)
+       on the routed databases of Runs 12, 16 and 19)
    * - 7
      - A registered ready repeats beats or halves the port rate
      - If ``media0_ready`` only enters a flip-flop, the head register changes
@@ -138,9 +138,11 @@ and the commit it ran on, and planned means that it has not been made yet.
        On the routed database of Run 16 the media inputs keep 134.5 ps,
        5.5 ps short, because ``media2_ready`` passes two hold cells
        (106.4 ps) before its logic; the other interfaces keep 156.9 ps or
-       more. The same check reads the AXI4-Lite inputs over both capturing
-       clocks since commit 8983016 (+26.8 ps in Run 16). Open for the media
-       inputs
+       more. On the routed database of Run 19 they keep 126.1 ps, 13.9 ps
+       short, because the hold cell of each media ready input sits ahead of
+       its fanout; the other interfaces keep 168.4 ps or more. The same
+       check reads the AXI4-Lite inputs over both capturing clocks since
+       commit 8983016 (+16.9 ps in Run 19). Open for the media inputs
    * - 8
      - A port accepts a transfer in the first cycle of reset
      - In the cycle in which the reset pipeline asserts, ``ingress_ready``,
@@ -165,8 +167,8 @@ and the commit it ran on, and planned means that it has not been made yet.
        (section 6).
      - ``scripts/check_targets.tcl`` on the tree (Runs 06 and 07), and on
        the routed databases with sign-off's SS parasitics (Runs 07, 08, 10,
-       12 and 16); sign-off ``clocks``
-     - fails. With the builder's padding (up to commit 5fc85c5), core_clk
+       12, 16 and 19); sign-off ``clocks``
+     - passes (Run 19). With the builder's padding (up to commit 5fc85c5), core_clk
        insertion was 526.2 ps at most and skew 140.0 ps on the routed
        database of Run 12, and 303 of 1,080 port registers lay more than
        47 ps before the mean arrival. With the tree of commit 858934f,
@@ -181,7 +183,11 @@ and the commit it ran on, and planned means that it has not been made yet.
        pins a BUFx12 and builds the tree with SLVT buffers; at the tree
        step on placement parasitics (Run 17) core_clk then reads a mean of
        347.2 ps and a skew of 53.2 ps, with no clock pin over 53 ps of
-       slew. Not yet routed or judged
+       slew. Passes on the routed database of Run 19 (commit 8294598) with
+       sign-off's SS parasitics: core_clk insertion 348.3 ps at most (mean
+       314.6 ps) and skew 54.3 ps, axil_clk 365.3 ps and 68.9 ps, every
+       port register within 33.8 ps of the mean, and no clock pin over
+       39.2 ps of slew at TT
    * - 10
      - A grid fed along every M9 strap shows no drop
      - The ten SRAMs alone draw 40 mW, yet a grid fed at every M9 supply pin
@@ -191,8 +197,8 @@ and the commit it ran on, and planned means that it has not been made yet.
        the block, and the feed points are handed over (section 7.7).
      - sign-off ``ir`` with the bump sites of Specification, Table 11, as
        power sources
-     - passes on the routed databases of Runs 10, 12 and 16, with the grid
-       of section 5.5: 1.82% on VDD and 2.30% on VSS in Run 16, at the
+     - passes on the routed databases of Runs 10, 12, 16 and 19, with the grid
+       of section 5.5: 1.82% on VDD and 2.30% on VSS in Runs 16 and 19, at the
        register file ``u_sequence_unit.u_state0``. Runs 07 and 08, with the
        older grid, read 5.3% and 4.8%. The figures are estimates, since the SRAM
        power is assumed

@@ -75,6 +75,21 @@ chip's spine, and the block's own tree takes it to every register. The port
 timing of the Liberty view includes the block's insertion delay, so the chip can
 balance the registers at the far end of each port against it.
 
+The tree is frozen for B0, so its arrivals at A0 are those that the chip
+balances against in both revisions. The following table gives them for the
+routed database of Run 19, with sign-off's extracted parasitics. The means are
+sign-off's ``clocks`` figures; the latest arrival and the skew at SS come from
+``scripts/check_targets.tcl``.
+
+.. table:: Table 3. Clock arrivals at the registers, Run 19
+
+   ============  ==========  ==========  ==========  ===============  ========
+   Clock         Mean, SS    Mean, TT    Mean, FF    Latest, SS       Skew, SS
+   ============  ==========  ==========  ==========  ===============  ========
+   ``core_clk``  314.6 ps    243.6 ps    204.9 ps    348.3 ps         54.3 ps
+   ``axil_clk``  320.8 ps    246.2 ps    205.4 ps    365.3 ps         68.9 ps
+   ============  ==========  ==========  ==========  ===============  ========
+
 ``axil_clk`` is made inside the block by a clock gate that passes every other
 ``clk`` cycle, so the block has no AXI4-Lite clock pin. The AXI4-Lite master
 runs on ``clk`` and launches and captures only at the edges that end a cycle in
@@ -93,7 +108,7 @@ low together for at least 8 ``clk`` cycles, which also resets the clock
 divider. Afterwards each can be asserted alone, with the effects given in the
 following table.
 
-.. table:: Table 3. Reset of one domain alone
+.. table:: Table 4. Reset of one domain alone
 
    ==============  ================================================================
    Reset           Effect
@@ -151,7 +166,7 @@ against the chip's share.
 The block relies on the other blocks of the switch as given in the following
 table.
 
-.. list-table:: Table 4. Obligations
+.. list-table:: Table 5. Obligations
    :header-rows: 1
    :widths: 20 80
 

@@ -70,8 +70,8 @@ sign-off's extraction of the routed block (393.8 against 364.7 ps). The
 grouping alone was tried first: it left 22 clock pins over 60 ps, all of
 them SRAM clock pins (up to 230.8 ps), until their driver became a BUFx12.
 
-Run 18, in progress
-===================
+Run 18 to global routing
+========================
 
 Run 18 is ``make signoff NUM_THREADS=14 SIGNOFF_CORES=12
 SIGNOFF_FLAGS=--record`` at commit 3148ec2, in a build folder of its own
@@ -79,7 +79,7 @@ into which Run 16's stages from synthesis through placement were copied
 with their input stamps (their inputs are the same). ``make`` kept them and
 ran from the clock stage. Flow figures at SS, as in the Run 16 record:
 
-.. table:: Table 2. Run 18 stages so far
+.. table:: Table 2. Run 18 to global routing
 
    ==================  ==========  ==========  ==========  ========  ======  =======
    Stage               Setup WNS   Hold SS     Hold FF     Cells     SLVT    Minutes
@@ -91,6 +91,6 @@ ran from the clock stage. Flow figures at SS, as in the Run 16 record:
 The tree step matched Run 17's third column (969 balance buffers, 62 at
 the gates). The clock stage's FF hold session started at -23.0 ps on 546
 endpoints, against -19.6 ps on 411 in Run 16. Global routing ended with no overflow and
-584,975 um of wire. Detailed routing started at 08:14 and had not ended
-when these figures were written. Whether the routed block meets 350 ps of
-insertion and 80 ps of skew is open until Run 18 is routed and judged.
+584,975 um of wire. Run 18 was then routed and judged, and Run 19 followed
+it; both are recorded in "Runs 18 and 19: the new clock tree, routed". On
+the routed block the tree meets 350 ps of insertion and 80 ps of skew.

@@ -36,5 +36,6 @@ count of judged markers of its ``drc`` check.
    15   858934f   global route     +0.3     0.0      \-      0          \-     9,562      15_tree_without_padding
    16   92a5aa8   sign-off         -3.8     -3.8     0       0          0      9,588      16_end_to_end
    17   3148ec2   tree step        \-       \-       \-      \-         \-     \-         17_balance_groups
-   18   3148ec2   global route     +0.4     0.0      \-      0          \-     \-         17_balance_groups
+   18   3148ec2   sign-off         -10.5    -19.3    0       0          0      9,615      19_routed_tree
+   19   8294598   sign-off         +1.0     0.0      0       0          0      9,615      19_routed_tree
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================
