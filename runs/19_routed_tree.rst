@@ -16,8 +16,8 @@ SIGNOFF_FLAGS=--record`` at commit 3148ec2, in a build folder into which
 Run 16's stages from synthesis through placement were copied with their
 input stamps (the inputs are the same). ``make`` ran from the clock stage
 through the route repair, the final stage and the GDS. Its sign-off run
-was stopped by the end of a work period, and then ran in full on the same
-database and GDS from ``make -n signoff``: the recipe of ``signoff`` calls
+was stopped before it ended, and then ran in full on the same database and
+GDS from ``make -n signoff``: the recipe of ``signoff`` calls
 ``$(MAKE)``, so a dry run executes it. That run wrote ``runs/signoff.csv``
 and left out the own checks, which the dry run only printed.
 
