@@ -151,7 +151,8 @@ functional SDC, two of the four ready inputs carry a hold cell at the port
 (``media0_ready`` a BUFx4, ``media2_ready`` an HB4xp67 of 77.9 ps), and the
 other two none. At SS the least hold slack from any media ready input is
 +27.9 ps, to ``u_media_queue1.ready_last_reg``, an input without a hold
-cell, so the cells answer the FF corner. The media input setup paths at
+cell. The cells were therefore most likely placed by the hold repair at
+FF, which was not read in this way. The media input setup paths at
 SS start at 115.6 ps against the A0 budget, all from ``media0_ready``:
 
 .. code-block:: text
@@ -159,8 +160,6 @@ SS start at 115.6 ps against the A0 budget, all from ``media0_ready``:
    media0_data[37]_reg/D (SDFHx1_ASAP7_75t_L) 1200.4 1084.8  115.6 (MET)
    media0_data[55]_reg/D (SDFHx1_ASAP7_75t_L) 1175.1 1057.9  117.2 (MET)
    u_media_queue1.ready_last_reg/D (SDFHx1_ASAP7_75t_L)  337.5  365.4   27.9 (MET)
-
-FF was not read in this way.
 
 4 Pending list
 ==============
