@@ -139,27 +139,22 @@ On Run 18's database, with the flow's extraction, the worst of them runs:
   1035.1 v clone21084/Y (BUFx4_ASAP7_75t_L)
   1063.2 v media0_data[55]_reg/D (SDFHx1_ASAP7_75t_L)
 
-The hold cell sits between the port and its input buffer, ahead of the
-fanout. It serves the short path to ``u_media_queue0.ready_last_reg``
-(hold +19.2 ps at SS on ``media1_ready`` in Run 19), and its delay also
-lies on the long paths to the output queue's data registers. Moving that
+That script read the constraints before the parasitics, so its port
+budgets count from a reference register picked on unannotated arrivals,
+and only the cell delays above are comparable with sign-off. The hold
+cell sits between the port and its input buffer, ahead of the fanout. It
+serves the short path to ``u_media_queue0.ready_last_reg``, and its delay
+also lies on the long paths to the output queue's data registers. Moving that
 delay onto the short branches, and repairing the clone buffer of 119 ps
 on the long ones, has not been tried.
 
-On Run 19's final database with sign-off's SS parasitics and the
-functional SDC, two of the four ready inputs carry a hold cell at the port
-(``media0_ready`` a BUFx4, ``media2_ready`` an HB4xp67 of 77.9 ps), and the
-other two none. At SS the least hold slack from any media ready input is
-+27.9 ps, to ``u_media_queue1.ready_last_reg``, an input without a hold
-cell. The cells were therefore most likely placed by the hold repair at
-FF, which was not read in this way. The media input setup paths at
-SS start at 115.6 ps against the A0 budget, all from ``media0_ready``:
-
-.. code-block:: text
-
-   media0_data[37]_reg/D (SDFHx1_ASAP7_75t_L) 1200.4 1084.8  115.6 (MET)
-   media0_data[55]_reg/D (SDFHx1_ASAP7_75t_L) 1175.1 1057.9  117.2 (MET)
-   u_media_queue1.ready_last_reg/D (SDFHx1_ASAP7_75t_L)  337.5  365.4   27.9 (MET)
+On Run 19's final database, two of the four ready inputs carry a hold
+cell at the port (``media0_ready`` a BUFx4, ``media2_ready`` an
+HB4xp67), and the other two none. Sign-off's worst hold path at SS in the
+functional mode is an input without one, ``media1_ready`` to
+``u_media_queue1.ready_last_reg/D``, at +19.2 ps, so the cells were most
+likely placed by the hold repair at FF; the FF paths of these inputs were
+not read.
 
 4 Pending list
 ==============
