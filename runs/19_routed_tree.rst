@@ -139,7 +139,8 @@ On Run 18's database, with the flow's extraction, the worst of them runs:
   1035.1 v clone21084/Y (BUFx4_ASAP7_75t_L)
   1063.2 v media0_data[55]_reg/D (SDFHx1_ASAP7_75t_L)
 
-That script read the constraints before the parasitics, so its port
+The OpenSTA script behind this excerpt read the constraints before the
+parasitics, so its port
 budgets count from a reference register picked on unannotated arrivals,
 and only the cell delays above are comparable with sign-off. The hold
 cell sits between the port and its input buffer, ahead of the fanout. It
