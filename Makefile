@@ -32,9 +32,14 @@ LAYER_ADJUSTMENT     := M2:0.6 M3:0.45 M4-M7:0.15
 DROUTE_END_ITER      := 8
 # New sessions of the route repair's detailed routing after DRT-1231 on an untouched net
 DROUTE_RETRIES       := 4
-# The route repair routes every net again: among the standing wires, Run 21
-# stopped twice on DRT-1231 at untouched scan enable pins (route_detail_incremental.tcl)
+# The route repair, the route ECO and B0 route every net again on its guides.
+# Among the standing wires the router stops on DRT-1231 at an untouched scan
+# enable pin (u_media_queue0.entries[4][43]_reg/SE) even where no net lacks
+# wires: its first pass on Run 22's route repair database, unchanged, read
+# 1,385 violations at 80% and stopped there (runs/23_reroute.rst).
 REPAIR_REROUTE       := all
+ECO_REROUTE          := all
+B0_REROUTE           := all
 GDS_ALLOW_EMPTY      := fake.*
 # B0 ECO: the margin over the B0 port budgets and the hold margin of its repairs
 B0_PORT_MARGIN_PS    := 15
@@ -146,7 +151,7 @@ $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl flow/route_in_detail.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE)))
-$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES)))
+$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE)))
 $(eval $(call stamp,final,$(ECO_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -154,7 +159,7 @@ B0_SDC_FILES := $(sort $(wildcard constraints/b0/*.sdc))
 B0_ECO       := eco/b0_common.tcl eco/b0_port_margin.tcl eco/b0_repair.tcl eco/b0_hold_fast.tcl eco/b0_setup.tcl
 
 $(eval $(call stamp,b0_repair,$(FINAL_DB) $(B0_ECO) flow/extract_routes.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),$(B0_SETTINGS)))
-$(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl eco/b0_port_margin.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS)))
+$(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl eco/b0_port_margin.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_REROUTE=$(B0_REROUTE)))
 $(eval $(call stamp,b0_gds,$(B0_DB),$(GDS_ALLOW_EMPTY)))
 
 FORCE:
@@ -302,8 +307,9 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	  $(@D)/route_detail_incremental_*.log $(@D)/route_vt_swap.log
 
 # The last round on the routed database: slew, setup and SS hold repair, FF
-# hold repair, on the extraction of the route repair's result, and only the
-# touched nets and those of their neighbours routed again. Run 22's route
+# hold repair, on the extraction of the route repair's result, then every
+# net routed again on its guides (ECO_REROUTE) and the threshold-swap step
+# on the result. Run 22's route
 # repair routed every net again after its repairs, and sign-off then read
 # 33 pins over the slew limit on one scan enable net (0.408 ns against
 # 0.32, from 0.172 ns in Run 21 on the same net) and hold at FF -2.3 ps at
@@ -326,11 +332,12 @@ $(ECO_DB): $(FLOW)/route_eco.inputs
 	  $(OPENROAD) flow/setup_after_hold.tcl 2>&1 | grep -v STA-1212 > $(@D)/setup_after_hold.log
 	INPUT_DB=$(REPAIR_DB) NETLIST_DIFF=$(@D)/repair_diff.txt OUTPUT_DB=$(@D)/11_3_reroute_global.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_reroute.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_reroute.log
-	$(call route_detail_retries,$(@D)/11_3_reroute_global.odb,$(@D)/11_4_reroute.odb,route ECO,touched)
-	@mv $(@D)/11_4_reroute.odb $@
+	$(call route_detail_retries,$(@D)/11_3_reroute_global.odb,$(@D)/11_4_reroute.odb,route ECO,$(ECO_REROUTE))
+	$(call vt_swap,$(@D)/11_4_reroute.odb,$(@D)/11_5_vt_swap.odb,$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
+	@mv $(@D)/11_5_vt_swap.odb $@
 	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets rerouted|nets of|nets over|route_detail_incremental:|detailed routing:)' \
 	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/route_slew_nets.log $(@D)/setup_after_hold.log \
-	  $(@D)/route_reroute.log $(@D)/route_detail_incremental_*.log
+	  $(@D)/route_reroute.log $(@D)/route_detail_incremental_*.log $(@D)/route_vt_swap.log
 
 $(FINAL_DB): $(FLOW)/final.inputs
 	@rm -f $@ && mkdir -p $(@D)
@@ -392,7 +399,7 @@ $(B0_GROUTE_DB): $(FLOW)/b0_repair.inputs
 
 $(B0_DB): $(FLOW)/b0_route.inputs
 	@rm -f $@
-	$(call route_detail_retries,$(B0_GROUTE_DB),$(@D)/5_route.odb,b0,touched)
+	$(call route_detail_retries,$(B0_GROUTE_DB),$(@D)/5_route.odb,b0,$(B0_REROUTE))
 	$(call vt_swap,$(@D)/5_route.odb,$(@D)/6_vt_swap.odb,$(B0_SETTINGS) SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) PORT_MARGIN_TCL=eco/b0_port_margin.tcl)
 	INPUT_DB=$(@D)/6_vt_swap.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/final.tcl 2>&1 | grep -v STA-1212 > $(@D)/final.log
