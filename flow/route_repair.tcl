@@ -15,20 +15,7 @@ set report_dir $::env(STAGE_DIR)
 # Parasitics and constraints
 # ============================================================================
 
-# The SPEF goes in before the constraints, so that at_mean_arrival picks as
-# the port budgets' reference the register at the mean of the routed clock
-# arrivals, and again after them, since a load that the constraints set is
-# timed wrongly until the SPEF is read again. Read after the constraints
-# alone, the reference came from arrivals without wire parasitics: on the
-# routed database of Run 12 it arrived at 559.2 ps at SS, late-derated,
-# against a mean of 477.6 ps, so the port paths were judged about 80 ps off.
-# The SPEF comes from extract_routes.tcl, in a session that writes no
-# database, since extraction drops the router's patches.
-read_spef -corner slow $::env(ROUTED_SPEF)
-set ::clock_tree_built 1
-set ::timing_parasitics read
-source [file dirname [info script]]/timing_setup.tcl
-read_spef -corner slow $::env(ROUTED_SPEF)
+source [file dirname [info script]]/routed_timing.tcl
 
 puts [format "before repair: setup %.1f ps at SS, hold %.1f ps at SS" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow]]

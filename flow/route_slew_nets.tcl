@@ -25,11 +25,7 @@ source [file dirname [info script]]/open_corners.tcl
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
-read_spef -corner slow $::env(ROUTED_SPEF)
-set ::clock_tree_built 1
-set ::timing_parasitics read
-source [file dirname [info script]]/timing_setup.tcl
-read_spef -corner slow $::env(ROUTED_SPEF)
+source [file dirname [info script]]/routed_timing.tcl
 
 set slew_nets    [dict create]
 set slew_drivers [dict create]

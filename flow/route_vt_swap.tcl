@@ -36,16 +36,7 @@ foreach corner {slow fast} {
   }
 }
 
-# The parasitics before the constraints and again after them (timing_setup.tcl
-# says why).
-foreach corner {slow fast} { read_spef -corner $corner $::env(ROUTED_SPEF) }
-set ::clock_tree_built 1
-set ::timing_parasitics read
-source [file dirname [info script]]/timing_setup.tcl
-if {[info exists ::env(PORT_MARGIN_TCL)]} {
-  source $::env(PORT_MARGIN_TCL)
-}
-foreach corner {slow fast} { read_spef -corner $corner $::env(ROUTED_SPEF) }
+source [file dirname [info script]]/routed_timing.tcl
 
 set setup_margin $::env(SETUP_MARGIN_PS)
 set hold_margin  $::env(HOLD_MARGIN_PS)

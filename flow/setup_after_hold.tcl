@@ -9,12 +9,7 @@ source [file dirname [info script]]/netlist_diff.tcl
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
-# The SPEF before and after the constraints, as in route_repair.tcl
-read_spef -corner slow $::env(ROUTED_SPEF)
-set ::clock_tree_built 1
-set ::timing_parasitics read
-source [file dirname [info script]]/timing_setup.tcl
-read_spef -corner slow $::env(ROUTED_SPEF)
+source [file dirname [info script]]/routed_timing.tcl
 
 # Hold buffers placed with the FF view can fall on paths that bind at SS.
 # Buffer removal would undo the FF repair, which this session cannot see.
