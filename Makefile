@@ -150,8 +150,8 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/hold_repair_fast.tcl flow/clock_finish.tcl flow/corner_report.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl flow/route_in_detail.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE)))
-$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE)))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE)))
+$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE)))
 $(eval $(call stamp,final,$(ECO_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -159,7 +159,7 @@ B0_SDC_FILES := $(sort $(wildcard constraints/b0/*.sdc))
 B0_ECO       := eco/b0_common.tcl eco/b0_port_margin.tcl eco/b0_repair.tcl eco/b0_hold_fast.tcl eco/b0_setup.tcl
 
 $(eval $(call stamp,b0_repair,$(FINAL_DB) $(B0_ECO) flow/extract_routes.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),$(B0_SETTINGS)))
-$(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl eco/b0_port_margin.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_REROUTE=$(B0_REROUTE)))
+$(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl eco/b0_port_margin.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_REROUTE=$(B0_REROUTE)))
 $(eval $(call stamp,b0_gds,$(B0_DB),$(GDS_ALLOW_EMPTY)))
 
 FORCE:
@@ -377,7 +377,8 @@ $(FINAL_GDS): $(FLOW)/gds.inputs
 # them, and the moved nets get buffers, then setup and hold repair against
 # the B0 budgets with the clock tree held, in sessions of one corner each as
 # in the route repair. The changes are applied to the A0 routing with the
-# router watching, and only their nets are routed again.
+# router watching, their nets get new guides, and every net is then routed
+# again on its guides (B0_REROUTE).
 $(B0_GROUTE_DB): $(FLOW)/b0_repair.inputs
 	@rm -f $@ && mkdir -p $(@D)
 	INPUT_DB=$(FINAL_DB) OUTPUT_SPEF=$(@D)/a0_routed.spef \
@@ -504,11 +505,21 @@ SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/SS.spef
 
 .PHONY: signoff own-checks
 
-signoff: $(FINAL_GDS) $(B0_GDS)
+# A0's sign-off run goes beside the B0 ECO, on SIGNOFF_BESIDE_CORES cores,
+# since the B0 ECO takes the threads of the flow; its output is printed
+# when it ends.
+SIGNOFF_BESIDE_CORES ?= 3
+
+signoff: $(FINAL_GDS)
 	$(MAKE) handoff-pins HANDOFF_REVISION=a0
-	$(MAKE) handoff-pins HANDOFF_REVISION=b0
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); signoff_status=$$?; \
-	signoff run $(B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); b0_status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BESIDE_CORES) $(SIGNOFF_FLAGS) > $(FLOW)/signoff_a0.log 2>&1 & a0_job=$$!; \
+	$(MAKE) $(B0_GDS); b0_build_status=$$?; \
+	wait $$a0_job; signoff_status=$$?; cat $(FLOW)/signoff_a0.log; \
+	if [ $$b0_build_status -eq 0 ]; then \
+	  $(MAKE) handoff-pins HANDOFF_REVISION=b0 && signoff run $(B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); b0_status=$$?; \
+	else \
+	  echo "signoff: the B0 ECO failed (exit $$b0_build_status), so B0 has no sign-off run"; b0_status=1; \
+	fi; \
 	$(MAKE) own-checks; own_status=$$?; \
 	echo "signoff: sign-off run exit $$signoff_status, B0 sign-off run exit $$b0_status, own checks exit $$own_status"; \
 	test $$signoff_status -eq 0 -a $$b0_status -eq 0 -a $$own_status -eq 0
