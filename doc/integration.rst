@@ -277,8 +277,12 @@ in ``eco/`` and the route repair's scripts of ``flow/``:
 #. The clock network is held, and the moved nets get buffers, then setup and
    hold repair against the B0 budgets (``constraints/b0``) with a margin of
    15 ps, in sessions of one corner each.
-#. The changes are applied to the A0 routing, and only the touched nets and
-   the nets of cells beside changed ones are routed again.
+#. The changes are applied to the A0 routing with the global router
+   watching, so the touched nets get new guides, and every net is then
+   routed again in detail on its guides. Among the standing wires the
+   detailed router stops on DRT-1231 at pins that nothing touched
+   (Specification, section 7.9). In Run 23 this routing took 65 minutes at
+   12 threads and left no violation.
 #. The routed B0 database is extracted, and LVT cells on paths below a
    10 ps setup margin against the B0 budgets are swapped to their SLVT
    twins, which changes no wire (Specification, section 7.9). Each swap

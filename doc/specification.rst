@@ -791,10 +791,20 @@ database sign-off read setup +17.3 ps at SS, but hold -2.3 ps at FF on two
 endpoints and 33 pins over the slew limit, on nets that the repair had not
 changed. A route ECO therefore follows the route repair: one more round of
 slew, setup and hold repair on the extraction of the routed database, with
-margins of 5 ps for setup and 8 ps for hold, since it routes only the nets
-that it changes and their neighbours' nets, so that its reading moves
-little. Nets that stay over the slew limit get an SLVT driver and a buffer
-for their loads more than 40 um from the driver.
+margins of 5 ps for setup and 8 ps for hold. Nets that stay over the slew
+limit get an SLVT driver and a buffer for their loads more than 40 um from
+the driver. The margins were chosen for a round that routes only the nets
+that it changes and their neighbours' nets, so that its reading would move
+little. That routing cannot finish on this block. The router's first pass,
+on Run 22's repaired database with no net left without wires, read 1,385
+violations in wires that its own detailed route had left clean, then
+stopped on DRT-1231 at an untouched scan enable pin. The route ECO
+therefore routes every net again on its guides, and so does the B0 ECO.
+In Run 23 the route ECO routed clean in 55 minutes. Sign-off then read
+setup +13.8 ps at SS, hold +0.7 ps at FF in the shift mode and +9.0 ps in
+the functional mode, and no pin over the slew limit. The worst hold path
+in the shift mode is an AXI4-Lite input path with less than 1 ps to
+spare.
 
 8 Scan
 ======

@@ -41,4 +41,5 @@ count of judged markers of its ``drc`` check.
    20   8acbda8   global route     -3.3     -14.2    \-      0          \-     \-         20_outline
    21   b2b1394   sign-off         -17.2    -50.3    0       0          0      9,661      20_outline
    22   16d1154   sign-off         +17.3    0.0      2       0          0      9,660      22_closure
+   23   f06729f   sign-off         +13.8    0.0      0       0          0      9,660      23_reroute
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

@@ -3,17 +3,17 @@ request_decoder,bench_ingress_gbps,271.5
 request_decoder,bench_ingress_gbps_atomics,271.5
 request_decoder,bench_ingress_gbps_atomics_writes,271.5
 request_decoder,bench_read_latency_cycles,6
-request_decoder,cell_area_um2,9661.12
+request_decoder,cell_area_um2,9660.18
 request_decoder,core_area_um2,30934.8
 request_decoder,die_area_um2,32517.4
 request_decoder,die_aspect_ratio,1.6
 request_decoder,excepted_endpoints,2
 request_decoder,exceptions,5
-request_decoder,hold_slack_ns,0.000457
+request_decoder,hold_slack_ns,0.00069
 request_decoder,multicycles,1
 request_decoder,period_ns,0.943
-request_decoder,power_mw,99.3557
-request_decoder,setup_slack_ns,-0.017207
+request_decoder,power_mw,99.3851
+request_decoder,setup_slack_ns,0.013801
 request_decoder,synth_cells,46160
 request_decoder,timed_endpoints,50796
-request_decoder,wire_length_um,486115
+request_decoder,wire_length_um,487188
