@@ -13,7 +13,7 @@ from the A0 database by script.
 
 ![Routed layout](runs/layout_placed.png)
 
-The picture shows the routed A0 block of Run 22 (`make picture
+The picture shows the routed A0 block of Run 23 (`make picture
 PICTURE_DB=build/flow/final/request_decoder.odb`, on the database that its
 sign-off run judged): the ten macros in grey, flip-flops coloured by unit
 (parser blue, splitter red, media queues green, payload buffer orange,
