@@ -159,7 +159,7 @@ B0_SDC_FILES := $(sort $(wildcard constraints/b0/*.sdc))
 B0_ECO       := eco/b0_common.tcl eco/b0_port_margin.tcl eco/b0_repair.tcl eco/b0_hold_fast.tcl eco/b0_setup.tcl
 
 $(eval $(call stamp,b0_repair,$(FINAL_DB) $(B0_ECO) flow/extract_routes.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),$(B0_SETTINGS)))
-$(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl eco/b0_port_margin.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_REROUTE=$(B0_REROUTE)))
+$(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl eco/b0_port_margin.tcl eco/b0_slew_swap.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_REROUTE=$(B0_REROUTE)))
 $(eval $(call stamp,b0_gds,$(B0_DB),$(GDS_ALLOW_EMPTY)))
 
 FORCE:
@@ -402,7 +402,11 @@ $(B0_DB): $(FLOW)/b0_route.inputs
 	@rm -f $@
 	$(call route_detail_retries,$(B0_GROUTE_DB),$(@D)/5_route.odb,b0,$(B0_REROUTE))
 	$(call vt_swap,$(@D)/5_route.odb,$(@D)/6_vt_swap.odb,$(B0_SETTINGS) SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) PORT_MARGIN_TCL=eco/b0_port_margin.tcl)
-	INPUT_DB=$(@D)/6_vt_swap.odb STAGE_DIR=$(@D) \
+	$(B0_SETTINGS) SDC_FILE=constraints/b0/shift.sdc CORNERS='slow fast' INPUT_DB=$(@D)/6_vt_swap.odb ROUTED_SPEF=$(@D)/rerouted.spef \
+	  PORT_MARGIN_TCL=eco/b0_port_margin.tcl OUTPUT_DB=$(@D)/6_1_slew_swap.odb \
+	  $(OPENROAD) eco/b0_slew_swap.tcl 2>&1 | grep -v STA-1212 > $(@D)/b0_slew_swap.log
+	@grep -h '^b0 slew' $(@D)/b0_slew_swap.log
+	INPUT_DB=$(@D)/6_1_slew_swap.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/final.tcl 2>&1 | grep -v STA-1212 > $(@D)/final.log
 
 $(B0_GDS): $(FLOW)/b0_gds.inputs
