@@ -126,3 +126,116 @@ The own checks on the same database and on that run's SS parasitics:
      port slack at least 161.6 ps (media inputs) on every group against 140
    scan_shift_sim: PASS, 1796 shift cycles (80 s)
    four_state_reset: PASS, 18 control outputs, 320 cycles after 8 of reset (23 s)
+
+4 B0
+====
+
+``make build/flow/b0/request_decoder.gds NUM_THREADS=12`` at commit
+f06729f, from Run 23's A0 final database, beside A0's sign-off run:
+
+.. code-block:: text
+
+   b0: 196 pins on the south edge from x 164.384 to 224.936 um
+   b0: 166 port buffers and tie cells moved to their pins
+   before repair: setup -205.4 ps at SS, hold 23.8 ps at SS
+   before repair: port slack miss_fill: -205.4 ps
+   b0: buffers on 282 moved nets
+   after repair: setup 10.0 ps at SS, hold 23.8 ps at SS
+   before FF hold repair: hold 9.0 ps, 0 endpoints
+   after FF hold repair: hold 11.2 ps, 0 endpoints
+   netlist diff: A 244 R 48 M 166 W 606 X 0 N 244 D 0
+   nets rerouted: 576
+   route_detail_incremental: wires of 60155 nets destroyed
+   detailed routing: 0 violations left
+   swapped cells: 65, swaps undone for hold: 3
+
+The routing of every net took 65 minutes 15 seconds at 12 threads (peak
+27.5 GB). Its full sign-off run (``signoff run
+signoff/request_decoder_b0.toml -j 10``) printed SIGNOFF FAIL with 29
+checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst _60260_/A1 0.3201 ns (at most 0.32)
+   SIGNOFF FAIL request_decoder_b0 (not signed off): 29 passed; failed: electrical
+
+That run's other figures:
+
+- ``frozen``: clock_tree, logic, outline, pins and pin_order show 0
+  changes.
+- ``eco_disturbed_pct``: 0.86% against 2%.
+- Setup at SS: +17.1 ps.
+- Hold at FF: +8.3 ps in the functional mode and +1.4 ps in the shift
+  mode.
+
+The pin hangs on net ``_01801_``. Its driver is the scan flop
+``u_address_translator.fill_held_media_page[11]_reg``, 55 um away, with
+22.75 fF of wire. In A0 the worst slew was 0.3137 ns elsewhere. The flow's
+extraction reads the same 0.3201 ns.
+
+Commit 58f86ab adds a step after the threshold swap,
+``eco/b0_slew_swap.tcl``. It swaps the driver of each net over the limit
+to its SLVT twin, which changes no wire, and undoes a swap that leaves
+less than the B0 hold margin. The step and the final stage were run by
+hand in the same build folder, on the swap step's output and its
+extraction; the GDS was then streamed with ``make``:
+
+.. code-block:: text
+
+   b0 slew: u_address_translator.fill_held_media_page\[11\]_reg to SDFHx1_ASAP7_75t_SL for _60260_/A1, hold at least 42.1 ps through u_address_translator.fill_held_media_page\[11\]_reg/QN
+   b0 slew: pins over the limit 1, drivers swapped 1, undone for hold 0, pins over the limit after 0
+
+The same full sign-off run on that database then printed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS request_decoder_b0: 31 passed; not applicable: antenna, levels, faults
+
+- ``frozen``: 0 changes to clock_tree, logic, outline, pins and
+  pin_order; the swapped flop stays on its clock leaf.
+- Instances: 244 added, 102 resized and 185 moved. ``eco_disturbed_pct``
+  is 0.86% against 2%.
+- Setup: +17.1 ps at SS, +26.9 ps at TT and +33.2 ps at FF, all on the
+  ``axil_rst_n`` sample.
+- Hold: +22.4, +16.0 and +8.3 ps at SS, TT and FF in the functional mode.
+  In the shift mode, +1.4 ps at FF, from ``axil_wdata[3]`` to
+  ``u_axil_registers.write_data[3]_reg``.
+- Slew: worst 0.3155 ns. IR drop: 2.42%. Power: 100.0 mW.
+
+The ``record`` check compares with the B0 rows of ``runs/signoff.csv``.
+The first B0 run, with ``--record``, wrote them before the slew swap.
+
+The own B0 checks on that database also pass:
+
+.. code-block:: text
+
+   check_floorplan: all checks passed                                       (make b0-floorplan)
+   check_b0_budgets: every group of constraints/b0/shift.sdc at its B0 budget  (make b0-budgets)
+
+5 What is still open
+====================
+
+- These passes do not come from one ``make signoff`` from an empty build
+  folder. Stage times at 12 threads:
+
+  =======================================  ==========
+  Stage                                    Minutes
+  =======================================  ==========
+  synthesis to global route (Run 22)       19
+  detailed route (Run 22)                  69
+  route repair (Run 22)                    72
+  route ECO (Run 23)                       about 60
+  B0 ECO (Run 23)                          about 80
+  sign-off of A0 beside B0, then of B0     about 25
+  =======================================  ==========
+
+  They add up to about five and a half hours.
+- The B0 slew step was run by hand in this build folder. In a clean run
+  ``make`` runs it inside the B0 stage.
+- ``make handoff`` was run for A0 on Run 23's database and ended with exit
+  0. It was not run for B0.

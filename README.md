@@ -40,10 +40,18 @@ database and on that run's SS parasitics. `runs/signoff.csv` holds the
 run's figures. The record is "Run 23: route ECO and B0 with every net
 routed again".
 
-B0 is **not signed off** at this commit. Run 23's B0 ECO, made by script
-from that A0 database, routed every net again with no violation left, in
-65 minutes at 12 threads. Its full sign-off run had not ended when this
-text was written.
+B0 is **signed off (Run 23)**, also not from one clean run. The B0 ECO,
+made by script from that A0 database, routed every net again with no
+violation left, in 65 minutes at 12 threads. Its first sign-off run
+failed only on slew: one pin at 0.3201 ns against 0.32. A new step,
+`eco/b0_slew_swap.tcl`, swapped that net's driver flop to its SLVT twin,
+which changes no wire; it was run by hand in the build folder, followed by
+the final stage. The full `signoff run signoff/request_decoder_b0.toml`
+then printed **SIGNOFF PASS** (31 checks passed):
+- 0 clock-tree changes;
+- 0.86% of instances disturbed, against 2%;
+- setup +17.1 ps at SS, hold +1.4 ps at FF in the shift mode;
+- `make b0-floorplan` and `make b0-budgets` pass.
 
 Release 1.0 is not declared. Both revisions still need one `make signoff`
 from an empty build folder at one commit, then `make handoff` on its
@@ -83,7 +91,7 @@ power and drop figure is an estimate.
 | Power, workload at 943 ps | no target | 99.4 mW | sign-off `power` |
 | Coverage, mutants, gate-level bench | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught; 24 of 24 | sign-off `coverage`, `mutants`, `gatesim` |
 | Scan shift, four-state reset | pass | pass: 1,796 shift cycles; 18 control outputs known after reset | `make scan-shift`, `make four-state` |
-| B0: disturbed instances, B0 budgets, sign-off | at most 2%; 50/52/45/45%; SIGNOFF PASS | not measured: B0 was not routed (record "Run 22: closure from one build folder", section 4); budgets pass in CI | \- |
+| B0: disturbed instances, B0 budgets, sign-off | at most 2%; 50/52/45/45%; SIGNOFF PASS | 0.86% (244 added, 102 resized, 185 moved); budgets pass; SIGNOFF PASS in Run 23 with setup +17.1 ps and hold +1.4 ps | sign-off of `request_decoder_b0.toml`, `make b0-budgets` |
 
 The A0 figures come from the full sign-off run on Run 23's final database
 (record "Run 23: route ECO and B0 with every net routed again", section 3)
@@ -157,8 +165,8 @@ copy of the database and requires the check to fail on it.
 - **Hold at FF in the shift mode is +0.7 ps** (Run 23), on an AXI4-Lite
   input path. The route ECO's hold margin of 8 ps was set for a round
   that reroutes only the touched nets; it now reroutes every net.
-- **`make handoff`** has not been run on signed-off databases, and release
-  1.0 is not declared.
+- **`make handoff`** ran for A0 on Run 23's database (exit 0) but not for
+  B0, and release 1.0 is not declared.
 - **The two-corner session of the threshold-swap step** reads the
   `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
   slow delays up to its divider at FF there, and the step spends its round
