@@ -466,7 +466,7 @@ SIGNOFF_CORES  ?= 6
 # Extra flags for the full run, such as --record to write runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-.PHONY: model unit bench function early early-b0 ci bench-depth port-slack picture
+.PHONY: model unit bench function early early-b0 ci bench-depth port-slack picture mutant-proof
 
 # Murphi models of the replay rules and the L, C and S pipeline (not in CI)
 model:
@@ -487,6 +487,13 @@ early: $(GLOBAL_DB)
 # B0's constraints on the placed A0 design, whose pins they do not depend on
 early-b0: $(GLOBAL_DB)
 	signoff run $(B0_CONFIG) --early $(GLOBAL_DB) -j $(SIGNOFF_CORES)
+
+# The mutant that the mutants check leaves alive (rtl/request_splitter.sv:437,
+# bit 0 of a stage T pointer distance held at 1): proved equivalent on the
+# splitter alone, whose inputs are all free, while the same bit held at 0
+# must be refuted, or the check fails. One thread, about 2.5 minutes.
+mutant-proof:
+	scripts/mutant_equivalence.sh --work-dir build/mutant_proof
 
 # The workload at another media queue depth, built aside from a copy of the
 # top, since the bench may not override the design's parameters.
@@ -544,11 +551,11 @@ own-checks:
 # Test command of the README
 ci:
 	mkdir -p build; \
-	$(MAKE) function > build/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) -k function mutant-proof > build/ci_function.log 2>&1 & function_job=$$!; \
 	$(MAKE) unit && $(MAKE) ci-flow && $(MAKE) early && $(MAKE) early-b0; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	cat build/ci_function.log; \
-	echo "ci: function checks exit $$function_status, unit benches and flow exit $$flow_status"; \
+	echo "ci: function checks and mutant proof exit $$function_status, unit benches and flow exit $$flow_status"; \
 	test $$function_status -eq 0 -a $$flow_status -eq 0
 
 # Port-path setup slack of the placed design against the B0 margin

@@ -113,7 +113,8 @@ make ci
 ```
 
 `make ci` runs `signoff run signoff/request_decoder.toml --only
-lock,design,bench,coverage,mutants`, the unit benches, the flow through global
+lock,design,bench,coverage,mutants` and then the proof of the surviving
+mutant (`make mutant-proof`), the unit benches, the flow through global
 placement with its own checks, the floorplan and scan check with its planted
 faults, the check of B0's port budgets on the placed design and on a planted
 fault, and `signoff run --early` of A0 and of B0 on the placed database. On a
@@ -133,6 +134,7 @@ Other targets:
 | `make b0-budgets`, `b0-floorplan` | B0's port budgets as the timer holds them in both modes, and the floorplan and pin check on the B0 database |
 | `make targets` | utilization, SLVT share, insertion delay and skew of each clock, and port-path slack against the B0 margin |
 | `make scan-shift` | a gate-level shift through every scan chain |
+| `make mutant-proof` | the proof that the mutant left alive by the mutants check is equivalent, with the same bit held at 0 as its planted fault |
 | `make four-state` | a four-state gate-level run in which no control output may be unknown after reset |
 | `make cell-count` | cells by unit |
 | `make port-slack` | port-path setup slack of the placed design against the B0 margin |
@@ -176,11 +178,16 @@ copy of the database and requires the check to fail on it.
   time limit. In the mutated netlist the bit feeds only
   `write_ahead[3][2]`. Bit 0 of `3 - write_pointer` is held at 1, which
   changes that distance only at pointer values 1 and 3, and at both the
-  compare gives the same result. The mutant was proved equivalent on the
-  splitter alone, whose inputs are all free, in scratch runs outside the
-  repository: Yosys's `equiv_induct` and an ABC proof of the miter, each of
-  which refuted the same bit held at 0. No test can catch it, and the
-  project has no committed check that repeats the proof.
+  compare gives the same result. `make mutant-proof`
+  (`scripts/mutant_equivalence.sh`, also in `make ci`) repeats the proof on
+  the splitter alone, whose inputs are all free. It reads the RTL as the
+  mutants check does (`read_slang --ignore-assertions`), patches that one
+  line in the one instance, and proves the bit held at 1 equivalent by
+  Yosys's `equiv_induct` and by a SAT check with every flip-flop cut. The
+  same bit held at 0 must be refuted in three ways (an unproven cell, the
+  cut check, and a trace from the zero state whose outputs differ in cycle
+  5), or the check fails. It printed PASS in 172 s on one thread. No test
+  can catch this mutant, so the mutants check stays at 29 of 30.
 - **Two unit bench cases fail** and stay in as listed misses: the drain with two
   ports at 16 KB granules behind a depth-4 media queue (0.897 of line rate),
   and the drain behind a stage T that issues whole requests.
