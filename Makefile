@@ -61,6 +61,13 @@ FLOORPLAN_SETTINGS  := CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASP
 PLACEMENT_SETTINGS  := PLACE_DENSITY=$(PLACE_DENSITY) SDC_FILE=constraints/func.sdc
 CLOCK_SETTINGS      := HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SDC_FILE=constraints/func.sdc
 ROUTE_SETTINGS      := $(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) LAYER_ADJUSTMENT='$(LAYER_ADJUSTMENT)'
+# The hold repairs on the routed database run once a mode at FF. The flow
+# times in the functional mode; in the shift mode the AXI4-Lite inputs count
+# from core_clk's mean arrival, about 20 ps ahead of the axil_clk leaves,
+# and Run 24's sign-off read hold -1.9 ps at FF there, on 7 endpoints that
+# no functional-mode session sees.
+SHIFT_HOLD          := SDC_FILE=constraints/shift.sdc
+B0_SHIFT_HOLD       := SDC_FILE=constraints/b0/shift.sdc
 B0_SETTINGS         := HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) \
                        B0_PORT_MARGIN_PS=$(B0_PORT_MARGIN_PS) SDC_FILE=constraints/b0/func.sdc
 
@@ -150,15 +157,15 @@ OPEN_CORNERS := flow/open_corners.tcl flow/libraries.tcl flow/stage_report.tcl f
 $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/hold_repair_fast.tcl flow/clock_finish.tcl flow/corner_report.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS)))
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl flow/route_in_detail.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
-$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE)))
-$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE)))
+$(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE) $(SHIFT_HOLD)))
+$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE) $(SHIFT_HOLD)))
 $(eval $(call stamp,final,$(ECO_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
 B0_SDC_FILES := $(sort $(wildcard constraints/b0/*.sdc))
 B0_ECO       := eco/b0_common.tcl eco/b0_port_margin.tcl eco/b0_repair.tcl eco/b0_hold_fast.tcl eco/b0_setup.tcl
 
-$(eval $(call stamp,b0_repair,$(FINAL_DB) $(B0_ECO) flow/extract_routes.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),$(B0_SETTINGS)))
+$(eval $(call stamp,b0_repair,$(FINAL_DB) $(B0_ECO) flow/extract_routes.tcl flow/route_reroute.tcl flow/netlist_diff.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),$(B0_SETTINGS) $(B0_SHIFT_HOLD)))
 $(eval $(call stamp,b0_route,$(B0_GROUTE_DB) flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/final.tcl flow/check_supply.tcl flow/extract_routes.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl eco/b0_port_margin.tcl eco/b0_slew_swap.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING) $(B0_SDC_FILES),DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) $(B0_SETTINGS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_REROUTE=$(B0_REROUTE)))
 $(eval $(call stamp,b0_gds,$(B0_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -294,7 +301,10 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) CORNERS=fast HOLD_BUFFER_PERCENT=20 INPUT_DB=$(@D)/10_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/10_2_hold_fast.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
-	$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/10_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(SHIFT_HOLD) CORNERS=fast HOLD_BUFFER_PERCENT=20 INPUT_DB=$(@D)/10_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	  OUTPUT_DB=$(@D)/10_2_hold_shift.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_shift.log
+	$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/10_2_hold_shift.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  NETLIST_STATE=$(@D)/routed_netlist.txt NETLIST_DIFF=$(@D)/repair_diff.txt STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/setup_after_hold.tcl 2>&1 | grep -v STA-1212 > $(@D)/setup_after_hold.log
 	INPUT_DB=$(DROUTE_DB) NETLIST_DIFF=$(@D)/repair_diff.txt OUTPUT_DB=$(@D)/10_3_reroute_global.odb STAGE_DIR=$(@D) \
@@ -303,8 +313,8 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 	$(call vt_swap,$(@D)/10_4_reroute.odb,$(@D)/10_5_vt_swap.odb,$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS))
 	@mv $(@D)/10_5_vt_swap.odb $@
 	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets rerouted|route_detail_incremental:|detailed routing:|before swap|after swap|swapped cells)' \
-	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/setup_after_hold.log $(@D)/route_reroute.log \
-	  $(@D)/route_detail_incremental_*.log $(@D)/route_vt_swap.log
+	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/hold_repair_shift.log $(@D)/setup_after_hold.log \
+	  $(@D)/route_reroute.log $(@D)/route_detail_incremental_*.log $(@D)/route_vt_swap.log
 
 # The last round on the routed database: slew, setup and SS hold repair, FF
 # hold repair, on the extraction of the route repair's result, then every
@@ -324,7 +334,10 @@ $(ECO_DB): $(FLOW)/route_eco.inputs
 	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) CORNERS=fast HOLD_BUFFER_PERCENT=2 INPUT_DB=$(@D)/11_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_hold_fast.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
-	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/11_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(SHIFT_HOLD) CORNERS=fast HOLD_BUFFER_PERCENT=2 INPUT_DB=$(@D)/11_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	  OUTPUT_DB=$(@D)/11_2_hold_shift.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_shift.log
+	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/11_2_hold_shift.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_slew.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_slew_nets.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_slew_nets.log
 	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/11_2_slew.odb ROUTED_SPEF=$(@D)/routed.spef \
@@ -336,7 +349,7 @@ $(ECO_DB): $(FLOW)/route_eco.inputs
 	$(call vt_swap,$(@D)/11_4_reroute.odb,$(@D)/11_5_vt_swap.odb,$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
 	@mv $(@D)/11_5_vt_swap.odb $@
 	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets rerouted|nets of|nets over|route_detail_incremental:|detailed routing:)' \
-	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/route_slew_nets.log $(@D)/setup_after_hold.log \
+	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/hold_repair_shift.log $(@D)/route_slew_nets.log $(@D)/setup_after_hold.log \
 	  $(@D)/route_reroute.log $(@D)/route_detail_incremental_*.log $(@D)/route_vt_swap.log
 
 $(FINAL_DB): $(FLOW)/final.inputs
@@ -389,14 +402,17 @@ $(B0_GROUTE_DB): $(FLOW)/b0_repair.inputs
 	$(B0_SETTINGS) CORNERS=fast INPUT_DB=$(@D)/2_repair_slow.odb A0_SPEF=$(@D)/a0_routed.spef \
 	  NETLIST_STATE=$(@D)/a0_netlist.txt OUTPUT_DB=$(@D)/3_hold_fast.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) eco/b0_hold_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/b0_hold_fast.log
-	$(B0_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/3_hold_fast.odb A0_SPEF=$(@D)/a0_routed.spef \
+	$(B0_SETTINGS) $(B0_SHIFT_HOLD) CORNERS=fast INPUT_DB=$(@D)/3_hold_fast.odb A0_SPEF=$(@D)/a0_routed.spef \
+	  NETLIST_STATE=$(@D)/a0_netlist.txt OUTPUT_DB=$(@D)/3_1_hold_shift.odb STAGE_DIR=$(@D) \
+	  $(OPENROAD) eco/b0_hold_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/b0_hold_shift.log
+	$(B0_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/3_1_hold_shift.odb A0_SPEF=$(@D)/a0_routed.spef \
 	  NETLIST_STATE=$(@D)/a0_netlist.txt NETLIST_DIFF=$(@D)/b0_diff.txt STAGE_DIR=$(@D) \
 	  $(OPENROAD) eco/b0_setup.tcl 2>&1 | grep -v STA-1212 > $(@D)/b0_setup.log
 	INPUT_DB=$(@D)/1_pins.odb NETLIST_DIFF=$(@D)/b0_diff.txt OUTPUT_DB=$(@D)/4_reroute.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_reroute.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_reroute.log
 	@mv $(@D)/4_reroute.odb $@
 	@grep -hE '^(b0:|before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets)' \
-	  $(@D)/b0_repair.log $(@D)/b0_hold_fast.log $(@D)/b0_setup.log $(@D)/route_reroute.log
+	  $(@D)/b0_repair.log $(@D)/b0_hold_fast.log $(@D)/b0_hold_shift.log $(@D)/b0_setup.log $(@D)/route_reroute.log
 
 $(B0_DB): $(FLOW)/b0_route.inputs
 	@rm -f $@

@@ -806,6 +806,22 @@ the functional mode, and no pin over the slew limit. The worst hold path
 in the shift mode is an AXI4-Lite input path with less than 1 ps to
 spare.
 
+Run 24, from an empty build folder, read hold -1.9 ps at FF in the shift
+mode, on 7 AXI4-Lite input endpoints (worst ``axil_araddr[3]`` to
+``u_axil_registers.read_address[1]_reg``). In the shift mode those inputs
+count from the mean arrival of ``core_clk``, while their registers sit on
+the ``axil_clk`` branch behind its clock gate, about 20 ps later at FF; in
+the functional mode they count from the mean arrival of ``axil_clk``
+itself. The flow's sessions time the functional mode only, so no repair
+saw these paths. The route repair, the route ECO and the B0 ECO therefore
+repair hold at FF a second time, with the shift mode's constraints and the
+same margin (``SHIFT_HOLD`` and ``B0_SHIFT_HOLD`` in the Makefile). On Run
+24's A0 final database, with sign-off's FF parasitics, that session read
+-5.6 ps on 13 endpoints, 3.7 ps below sign-off's reading, and reached
++8.2 ps with 8 hold buffers. On Run 24's B0 repair database it read
+-5.6 ps on 13 endpoints and reached +10.1 ps. Neither repair has yet been
+routed and judged by sign-off.
+
 8 Scan
 ======
 

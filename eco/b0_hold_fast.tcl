@@ -14,16 +14,16 @@ b0_timing $block fast
 
 b0_freeze_clock_tree $block
 
-puts [format "before FF hold repair: hold %.1f ps, %d endpoints" \
-  [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
+puts [format "before FF hold repair (%s): hold %.1f ps, %d endpoints" \
+  [file tail $::env(SDC_FILE)] [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
 if {[catch {repair_hold -hold_margin $::env(B0_HOLD_MARGIN_PS)} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "hold repair stopped at its buffer cap: $message"
 }
-puts [format "after FF hold repair: hold %.1f ps, %d endpoints" \
-  [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
+puts [format "after FF hold repair (%s): hold %.1f ps, %d endpoints" \
+  [file tail $::env(SDC_FILE)] [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
 
 b0_release
 write_db $::env(OUTPUT_DB)

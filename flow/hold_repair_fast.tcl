@@ -5,8 +5,10 @@
 # Run with CORNERS=fast, after the SS session of the stage: in the clock
 # stage after clock_repair.tcl, with placement parasitics, and in the route
 # repair after route_repair.tcl, with the SPEF of the routed database in
-# ROUTED_SPEF. Setup is seen here only at FF; the SS session that follows
-# repairs setup again without removing buffers.
+# ROUTED_SPEF. On the routed database it runs once a mode, each with its
+# own SDC_FILE, since the shift mode counts the AXI4-Lite inputs from
+# another reference. Setup is seen here only at FF; the SS session that
+# follows repairs setup again without removing buffers.
 source [file dirname [info script]]/open_corners.tcl
 
 set block      [ord::get_db_block]
@@ -29,8 +31,8 @@ if {[info exists ::env(ROUTED_SPEF)]} {
   estimate_parasitics -placement
 }
 
-puts [format "before FF hold repair: hold %.1f ps, %d endpoints" \
-  [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
+puts [format "before FF hold repair (%s): hold %.1f ps, %d endpoints" \
+  [file tail $::env(SDC_FILE)] [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
 # The cap is the stage's; reaching it ends the repair, not the stage.
 if {[catch {repair_hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   if {![string match *RSZ-0060* $message]} {
@@ -38,7 +40,7 @@ if {[catch {repair_hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 
   }
   puts "hold repair stopped at its buffer cap: $message"
 }
-puts [format "after FF hold repair: hold %.1f ps, %d endpoints" \
-  [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
+puts [format "after FF hold repair (%s): hold %.1f ps, %d endpoints" \
+  [file tail $::env(SDC_FILE)] [sta::worst_slack -min -corner fast] [sta::endpoint_violation_count min]]
 
 write_db $::env(OUTPUT_DB)
