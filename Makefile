@@ -50,6 +50,9 @@ ECO_SETUP_MARGIN_PS  := 5
 # and its hold margin: it routes only its touched nets again, so its reading
 # moves little, and every hold cell also costs setup
 ECO_HOLD_MARGIN_PS   := 8
+# and its slew target, 10% under the 320 ps limit, since B0 routes every net
+# again: in Run 24 B0's reroute took a net that A0 signed off to 334.6 ps
+ROUTE_SLEW_TARGET_PS := 288
 # B0's last setup ECO swaps cells on paths below this margin (route_vt_swap.tcl)
 B0_SETUP_MARGIN_PS   := 10
 
@@ -158,7 +161,7 @@ $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl flow/route_in_detail.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE) $(SHIFT_HOLD)))
-$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE) $(SHIFT_HOLD)))
+$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE) $(SHIFT_HOLD) ROUTE_SLEW_TARGET_PS=$(ROUTE_SLEW_TARGET_PS)))
 $(eval $(call stamp,final,$(ECO_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -337,7 +340,7 @@ $(ECO_DB): $(FLOW)/route_eco.inputs
 	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(SHIFT_HOLD) CORNERS=fast HOLD_BUFFER_PERCENT=2 INPUT_DB=$(@D)/11_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_hold_shift.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_shift.log
-	$(CLOCK_SETTINGS) CORNERS=slow INPUT_DB=$(@D)/11_2_hold_shift.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) ROUTE_SLEW_TARGET_PS=$(ROUTE_SLEW_TARGET_PS) CORNERS=slow INPUT_DB=$(@D)/11_2_hold_shift.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_slew.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_slew_nets.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_slew_nets.log
 	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/11_2_slew.odb ROUTED_SPEF=$(@D)/routed.spef \

@@ -20,12 +20,38 @@
 # diff, so route_reroute.tcl routes the nets again; a swap alone kept the
 # net's old global route, the detour too. The nets are written to
 # slew_nets.txt. An unread line of the slew report stops the session.
+#
+# Nets are judged against ROUTE_SLEW_TARGET_PS, below the 320 ps limit,
+# since the routing that follows moves them: in Run 24, _15614_ passed
+# A0's sign-off, and after B0's reroute its far pins read 334.6 ps, with
+# the INVx1 _44985_ already SLVT. A flagged net's driver therefore also
+# takes the next drive strength of its function, when the kit has one;
+# route_reroute.tcl legalizes it.
 source [file dirname [info script]]/open_corners.tcl
 
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
 source [file dirname [info script]]/routed_timing.tcl
+
+set slew_target $::env(ROUTE_SLEW_TARGET_PS)
+set_max_transition $slew_target [current_design]
+
+# The SLVT master of the next drive strength of a master, or "" if the kit
+# has none: INVx1 to INVx2, AO21x1 to AO21x2.
+proc stronger_master {master} {
+  if {![regexp {^(.*?)x([0-9]+)(p[0-9]+)?_ASAP7_75t_(L|SL)$} $master -> base strength fraction vt]} {
+    return ""
+  }
+  set size [expr {$strength + ($fraction eq "" ? 0.0 : 0.5)}]
+  foreach next {1 2 3 4 5 6 8 10 11 12 13 16} {
+    if {$next <= $size} continue
+    if {[[ord::get_db] findMaster ${base}x${next}_ASAP7_75t_SL] ne "NULL"} {
+      return ${base}x${next}_ASAP7_75t_SL
+    }
+  }
+  return ""
+}
 
 set slew_nets    [dict create]
 set slew_drivers [dict create]
@@ -55,8 +81,12 @@ foreach line [split $slew_report \n] {
     if {![$iterm isOutputSignal]} continue
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $base]
-        && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+    set stronger [stronger_master $master]
+    if {$stronger ne ""} {
+      dict set slew_drivers [$inst getName] $stronger
+    } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+              && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
       dict set slew_drivers [$inst getName] ${base}_ASAP7_75t_SL
     }
   }
@@ -104,6 +134,6 @@ foreach name [dict keys $slew_nets] {
           $inserted [llength $far] $name $far_um {*}$location]
   incr inserted
 }
-puts "nets over the slew limit: [dict size $slew_nets], drivers swapped to SLVT: [dict size $slew_drivers], buffers for far loads: $inserted"
+puts "nets over $slew_target ps: [dict size $slew_nets], drivers to a stronger or SLVT master: [dict size $slew_drivers], buffers for far loads: $inserted"
 
 write_db $::env(OUTPUT_DB)
