@@ -554,9 +554,14 @@ signoff: $(FINAL_GDS)
 	echo "signoff: sign-off run exit $$signoff_status, B0 sign-off run exit $$b0_status, own checks exit $$own_status"; \
 	test $$signoff_status -eq 0 -a $$b0_status -eq 0 -a $$own_status -eq 0
 
+# A B0 check needs the B0 database that make signoff has just built. If the
+# B0 ECO failed, the check fails at once: in Run 24, b0-budgets began the
+# B0 routing again.
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
+	  case $$check in b0-*) if [ ! -f $(B0_DB) ]; then \
+	    echo "FAIL $$check (no B0 database $(B0_DB), so the check cannot run)"; status=1; continue; fi;; esac; \
 	  if $(MAKE) $$check TARGETS_SPEF=$(SIGNOFF_SPEF) > $(FLOW)/own_$$check.log 2>&1; then \
 	    echo "PASS $$check"; \
 	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
