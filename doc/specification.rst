@@ -822,6 +822,15 @@ same margin (``SHIFT_HOLD`` and ``B0_SHIFT_HOLD`` in the Makefile). On Run
 -5.6 ps on 13 endpoints and reached +10.1 ps. Neither repair has yet been
 routed and judged by sign-off.
 
+In the same run the B0 ECO, which routes every net again, took the net
+``_15614_`` from a pass at A0's sign-off to 334.6 ps against the 320 ps
+limit. Its driver, an INVx1, was already SLVT, so B0's last step, which
+may change no footprint, could not mend it. The route ECO therefore judges
+slew against 288 ps, 10% under the limit (``ROUTE_SLEW_TARGET_PS``), and
+moves each flagged net's driver to its next drive strength, since it
+routes every net again afterwards. This too has not yet been routed and
+judged by sign-off.
+
 8 Scan
 ======
 

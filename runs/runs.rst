@@ -42,4 +42,5 @@ count of judged markers of its ``drc`` check.
    21   b2b1394   sign-off         -17.2    -50.3    0       0          0      9,661      20_outline
    22   16d1154   sign-off         +17.3    0.0      2       0          0      9,660      22_closure
    23   f06729f   sign-off         +13.8    0.0      0       0          0      9,660      23_reroute
+   24   6324fa1   sign-off         +17.6    0.0      7       0          0      9,634      24_clean_run
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

@@ -22,6 +22,20 @@ enters on the west edge and the media ports leave on the east edge.
 
 ## Status
 
+**Run 24, the first `make signoff` from an empty build folder (commit
+6324fa1), did not sign off.** A0's full sign-off printed SIGNOFF FAIL on
+one item: hold at FF in the shift mode, -1.9 ps on 7 AXI4-Lite input
+endpoints. Every other check passed, with setup +17.6 ps at SS, and
+`make targets`, `make scan-shift` and `make four-state` passed. The B0
+ECO stopped in its slew step, with one net at 334.6 ps against 320, so
+B0 had no sign-off run. The fixes are committed (hold repair in the shift
+mode too, commit 8a5d0f4; a slew target of 288 ps with stronger drivers in
+the route ECO, commit 6e01797) but have not yet been routed and judged.
+The record is "Run 24: make signoff from an empty build folder".
+
+The passes below come from Run 23, which continued an earlier build
+folder.
+
 **A0 is signed off (Run 23), but not yet from one clean run.** A full
 `signoff run signoff/request_decoder.toml` printed **SIGNOFF PASS** (30
 checks passed) on the A0 database of Run 23. That database continues Run
@@ -54,8 +68,8 @@ then printed **SIGNOFF PASS** (31 checks passed):
 - `make b0-floorplan` and `make b0-budgets` pass.
 
 Release 1.0 is not declared. Both revisions still need one `make signoff`
-from an empty build folder at one commit, then `make handoff` on its
-databases; see Open items.
+from an empty build folder at one commit that passes, then `make handoff`
+on its databases; see Open items.
 
 The RTL is frozen at commit 69aeb03 and has two recorded changes since, in
 the specification's freeze list: the divider's sample of `axil_rst_n`
@@ -118,7 +132,7 @@ mutant (`make mutant-proof`), the unit benches, the flow through global
 placement with its own checks, the floorplan and scan check with its planted
 faults, the check of B0's port budgets on the placed design and on a planted
 fault, and `signoff run --early` of A0 and of B0 on the placed database. On a
-clean clone of commit 16d1154 it took 9 minutes on 15 cores, beside a
+clean clone of commit 8a5d0f4 it took 12.4 minutes on 15 cores, beside a
 flow run at 12 threads.
 
 Other targets:
@@ -150,13 +164,13 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
-- **No `make signoff` from an empty build folder at one commit** has
-  passed yet. Run 23's A0 database continues Run 22's build folder, at
-  commits 16d1154 and then f06729f. The flow now routes the whole block
-  four times: the detailed route, the route repair, the route ECO and B0,
-  55 to 69 minutes each at 12 threads. With the earlier stages and both
-  sign-off runs, a clean run is estimated at about five and a half hours,
-  against the five that the closure plan sets.
+- **No `make signoff` from an empty build folder has passed.** Run 24
+  (commit 6324fa1) failed A0 on shift-mode hold at FF (-1.9 ps) and B0 on
+  slew (334.6 ps against 320, in the B0 ECO's own step). Its A0 took 3
+  hours 44 minutes to the GDS, and B0 failed at 5 hours 4 minutes; a run
+  that passes comes to about 5.5 hours, against the five that the closure
+  plan sets. Four full detailed routings of 55 to 66 minutes each are
+  most of it.
 - **Incremental detailed routing cannot finish on this block**, so the
   route repair, the route ECO and B0 each route every net again. The
   router's first pass stops on DRT-1231 at
@@ -164,11 +178,21 @@ copy of the database and requires the check to fail on it.
   database, where no net lacks wires. Before it stops, it reads 1,385
   violations in wires that its own detailed route had left clean (record
   "Run 23: route ECO and B0 with every net routed again", section 1).
-- **Hold at FF in the shift mode is +0.7 ps** (Run 23), on an AXI4-Lite
-  input path. The route ECO's hold margin of 8 ps was set for a round
-  that reroutes only the touched nets; it now reroutes every net.
+- **Hold at FF in the shift mode** was +0.7 ps in Run 23 and -1.9 ps in
+  Run 24, on AXI4-Lite inputs, which in that mode count from `core_clk`'s
+  mean arrival, about 20 ps ahead of their registers. The flow timed the
+  functional mode only. The route repair, the route ECO and the B0 ECO now
+  repair hold at FF in the shift mode too (commit 8a5d0f4); on Run 24's
+  databases that session reached +8.2 ps (A0) and +10.1 ps (B0) before
+  routing. It has not yet been through routing and sign-off.
+- **Slew of `_15614_` after B0's reroute**: 334.6 ps against 320 in Run
+  24, with its INVx1 driver already SLVT, so B0's threshold-swap step
+  could not mend it and stopped the ECO. The route ECO now judges slew
+  against 288 ps and gives flagged drivers their next drive strength
+  (commit 6e01797); not yet routed and judged.
 - **`make handoff`** ran for A0 on Run 23's database (exit 0) but not for
-  B0, and release 1.0 is not declared.
+  B0, and not on Run 24's databases, which did not sign off. Release 1.0
+  is not declared.
 - **The two-corner session of the threshold-swap step** reads the
   `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
   slow delays up to its divider at FF there, and the step spends its round
