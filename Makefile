@@ -88,6 +88,34 @@ REPAIR_DB    := $(FLOW)/route_repair/10_route_repair.odb
 ECO_DB       := $(FLOW)/route_eco/11_route_eco.odb
 FINAL_DB     := $(FLOW)/final/$(DESIGN).odb
 FINAL_GDS    := $(FLOW)/final/$(DESIGN).gds
+
+# Rounds of repair and routing of every net after the detailed route stage.
+# 2: the route repair, then the route ECO on its result. 1: the route ECO
+# alone, on the detailed route stage's database, with the route repair's
+# setup margin and hold buffer share, and ONE_ROUND_HOLD_MARGIN_PS at FF;
+# it saves one routing of every net (65 to 77 minutes at 12 threads) and
+# has not yet been routed and judged. In Run 25 the route repair's reroute
+# took FF hold from +8.0 ps to -2.6 ps. On Run 25's detailed route a hold
+# margin of 12 ps took 144 hold buffers and kept setup at +17.8 ps at SS,
+# and 15 ps took 326 and left +1.9 ps (specification, section 7.9). The
+# default keeps the stamps of earlier build folders.
+ROUTE_ROUNDS             ?= 2
+ONE_ROUND_HOLD_MARGIN_PS := 12
+ifeq ($(ROUTE_ROUNDS),2)
+ECO_INPUT_DB             := $(REPAIR_DB)
+ECO_ROUND_HOLD_MARGIN_PS := $(ECO_HOLD_MARGIN_PS)
+ECO_ROUND_SETUP_MARGIN_PS := $(ECO_SETUP_MARGIN_PS)
+ECO_HOLD_BUFFER_PERCENT  := 2
+ECO_ROUND_STAMP          :=
+else ifeq ($(ROUTE_ROUNDS),1)
+ECO_INPUT_DB             := $(DROUTE_DB)
+ECO_ROUND_HOLD_MARGIN_PS := $(ONE_ROUND_HOLD_MARGIN_PS)
+ECO_ROUND_SETUP_MARGIN_PS := $(ROUTE_SETUP_MARGIN_PS)
+ECO_HOLD_BUFFER_PERCENT  := 20
+ECO_ROUND_STAMP          := $(strip) ROUTE_ROUNDS=1 HOLD_BUFFER_PERCENT=20
+else
+$(error ROUTE_ROUNDS is '$(ROUTE_ROUNDS)'; it may be 1 or 2)
+endif
 B0_DIR       := $(FLOW)/b0
 B0_GROUTE_DB := $(B0_DIR)/4_reroute_global.odb
 B0_DB        := $(B0_DIR)/$(DESIGN).odb
@@ -161,7 +189,7 @@ $(eval $(call stamp,clock_tree,$(DETAIL_DB) flow/clock_tree.tcl flow/clock_gate_
 $(eval $(call stamp,global_route,$(CLOCK_DB) flow/global_route.tcl $(OPEN_CORNERS) $(TIMING),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(GROUTE_DB) flow/detail_route.tcl flow/route_in_detail.tcl $(OPEN_STAGE),DROUTE_END_ITER=$(DROUTE_END_ITER)))
 $(eval $(call stamp,route_repair,$(DROUTE_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) REPAIR_REROUTE=$(REPAIR_REROUTE) $(SHIFT_HOLD)))
-$(eval $(call stamp,route_eco,$(REPAIR_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE) $(SHIFT_HOLD) ROUTE_SLEW_TARGET_PS=$(ROUTE_SLEW_TARGET_PS)))
+$(eval $(call stamp,route_eco,$(ECO_INPUT_DB) flow/extract_routes.tcl flow/route_repair.tcl flow/route_slew_nets.tcl flow/hold_repair_fast.tcl flow/setup_after_hold.tcl flow/route_reroute.tcl flow/route_detail_incremental.tcl flow/route_in_detail.tcl flow/netlist_diff.tcl flow/route_vt_swap.tcl flow/routed_timing.tcl $(OPEN_STAGE) $(OPEN_CORNERS) $(TIMING),$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_ROUND_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_ROUND_SETUP_MARGIN_PS) DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_RETRIES=$(DROUTE_RETRIES) ECO_REROUTE=$(ECO_REROUTE) $(SHIFT_HOLD) ROUTE_SLEW_TARGET_PS=$(ROUTE_SLEW_TARGET_PS)$(ECO_ROUND_STAMP)))
 $(eval $(call stamp,final,$(ECO_DB) flow/final.tcl flow/check_supply.tcl $(OPEN_STAGE),))
 $(eval $(call stamp,gds,$(FINAL_DB),$(GDS_ALLOW_EMPTY)))
 
@@ -329,27 +357,27 @@ $(REPAIR_DB): $(FLOW)/route_repair.inputs
 # a tag SRAM's write data, on nets that the repair had left alone.
 $(ECO_DB): $(FLOW)/route_eco.inputs
 	@rm -f $@ && mkdir -p $(@D)
-	INPUT_DB=$(REPAIR_DB) OUTPUT_SPEF=$(@D)/routed.spef \
+	INPUT_DB=$(ECO_INPUT_DB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(OPENROAD) flow/extract_routes.tcl 2>&1 | grep -v STA-1212 > $(@D)/extract_routes.log
-	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) CORNERS=slow HOLD_BUFFER_PERCENT=2 INPUT_DB=$(REPAIR_DB) ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_ROUND_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_ROUND_SETUP_MARGIN_PS) CORNERS=slow HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) INPUT_DB=$(ECO_INPUT_DB) ROUTED_SPEF=$(@D)/routed.spef \
 	  NETLIST_STATE=$(@D)/routed_netlist.txt OUTPUT_DB=$(@D)/11_1_repair_slow.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_repair.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_repair.log
-	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) CORNERS=fast HOLD_BUFFER_PERCENT=2 INPUT_DB=$(@D)/11_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_ROUND_HOLD_MARGIN_PS) CORNERS=fast HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) INPUT_DB=$(@D)/11_1_repair_slow.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_hold_fast.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_fast.log
-	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(SHIFT_HOLD) CORNERS=fast HOLD_BUFFER_PERCENT=2 INPUT_DB=$(@D)/11_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_ROUND_HOLD_MARGIN_PS) $(SHIFT_HOLD) CORNERS=fast HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) INPUT_DB=$(@D)/11_2_hold_fast.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_hold_shift.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/hold_repair_fast.tcl 2>&1 | grep -v STA-1212 > $(@D)/hold_repair_shift.log
 	$(CLOCK_SETTINGS) ROUTE_SLEW_TARGET_PS=$(ROUTE_SLEW_TARGET_PS) CORNERS=slow INPUT_DB=$(@D)/11_2_hold_shift.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  OUTPUT_DB=$(@D)/11_2_slew.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_slew_nets.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_slew_nets.log
-	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/11_2_slew.odb ROUTED_SPEF=$(@D)/routed.spef \
+	$(CLOCK_SETTINGS) HOLD_MARGIN_PS=$(ECO_ROUND_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_ROUND_SETUP_MARGIN_PS) CORNERS=slow INPUT_DB=$(@D)/11_2_slew.odb ROUTED_SPEF=$(@D)/routed.spef \
 	  NETLIST_STATE=$(@D)/routed_netlist.txt NETLIST_DIFF=$(@D)/repair_diff.txt STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/setup_after_hold.tcl 2>&1 | grep -v STA-1212 > $(@D)/setup_after_hold.log
-	INPUT_DB=$(REPAIR_DB) NETLIST_DIFF=$(@D)/repair_diff.txt OUTPUT_DB=$(@D)/11_3_reroute_global.odb STAGE_DIR=$(@D) \
+	INPUT_DB=$(ECO_INPUT_DB) NETLIST_DIFF=$(@D)/repair_diff.txt OUTPUT_DB=$(@D)/11_3_reroute_global.odb STAGE_DIR=$(@D) \
 	  $(OPENROAD) flow/route_reroute.tcl 2>&1 | grep -v STA-1212 > $(@D)/route_reroute.log
 	$(call route_detail_retries,$(@D)/11_3_reroute_global.odb,$(@D)/11_4_reroute.odb,route ECO,$(ECO_REROUTE))
-	$(call vt_swap,$(@D)/11_4_reroute.odb,$(@D)/11_5_vt_swap.odb,$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
+	$(call vt_swap,$(@D)/11_4_reroute.odb,$(@D)/11_5_vt_swap.odb,$(CLOCK_SETTINGS) SETUP_MARGIN_PS=$(ECO_ROUND_SETUP_MARGIN_PS))
 	@mv $(@D)/11_5_vt_swap.odb $@
 	@grep -hE '^(before repair|after repair|before FF|after FF|after setup|netlist diff|cells new|changed cells|nets rerouted|nets of|nets over|route_detail_incremental:|detailed routing:)' \
 	  $(@D)/route_repair.log $(@D)/hold_repair_fast.log $(@D)/hold_repair_shift.log $(@D)/route_slew_nets.log $(@D)/setup_after_hold.log \

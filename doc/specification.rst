@@ -831,6 +831,30 @@ moves each flagged net's driver to its next drive strength, since it
 routes every net again afterwards. This too has not yet been routed and
 judged by sign-off.
 
+Run 25 measured how far routing every net again moves FF hold. The route
+repair repaired FF hold to +8.0 ps in both modes; on the extraction of its
+rerouted result the route ECO read -2.6 ps on two endpoints in the
+functional mode (its shift-mode session, after its functional-mode
+repair, read +8.0 ps). A flow with one round of
+repair and routing instead of two (``ROUTE_ROUNDS=1`` in the Makefile,
+which saves one routing of every net) must therefore repair FF hold with
+more than 10.6 ps. On Run 25's detailed route, repaired at FF with the
+route repair's other settings:
+
+=====================  ============  =================  =====================
+FF hold margin         Hold buffers  Setup after, SS    Worst setup path
+=====================  ============  =================  =====================
+8 ps (route repair)    66 + 21       +17.8 ps           ``axil_rst_n`` sample
+12 ps                  125 + 19      +17.8 ps           ``axil_rst_n`` sample
+15 ps                  315 + 11      +1.9 ps            ``axil_rst_n`` sample
+=====================  ============  =================  =====================
+
+The buffer counts are the functional mode's, then the shift mode's. The
+one-round flow takes 12 ps (``ONE_ROUND_HOLD_MARGIN_PS``), which leaves
+about 1.4 ps over the measured drift in the flow's own reading; it has
+not yet been routed and judged by sign-off, and the default stays at two
+rounds.
+
 8 Scan
 ======
 
