@@ -48,7 +48,10 @@ elif kind == "delay":
     text, planted["delay"] = re.subn(r"^(set_input_delay )([\d.]+)( -clock .* -max .*\{media0_ready\}\]\s*)$",
                                      lower_delay, text, flags=re.M)
 elif kind == "spef":
-    text, planted["spef"] = re.subn(r"\*D_NET media0_ready .*?\*END\n", "", text, flags=re.S)
+    # A SPEF with a name map names the net by its index there
+    index = re.search(r"^(\*\d+) media0_ready$", text, flags=re.M)
+    name = re.escape(index.group(1) if index else "media0_ready")
+    text, planted["spef"] = re.subn(rf"\*D_NET {name} .*?\*END\n", "", text, flags=re.S)
 else:
     sys.exit(f"unknown kind {kind}")
 
