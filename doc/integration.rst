@@ -80,6 +80,10 @@ the supply connections. Its SRAM macros are instances of
 The SPEF files are the parasitics that the revision's sign-off run extracted
 from its final database at SS, TT and FF. They are the parasitics against which
 the block was signed off, and the timing models are written with them.
+Sign-off's extraction uses the kit's one set of resistance and capacitance
+values, so the three files are the same file (one SHA-256 for all three in
+the manifest of Run 25), and the corners differ in the cells' Liberty views
+alone.
 
 Each mode's constraints are read from the block's SDC on the final database at
 SS, with sign-off's SS parasitics, and written out by OpenSTA's ``write_sdc``.
@@ -169,17 +173,17 @@ balance the registers at the far end of each port against it.
 
 The tree is frozen for B0, so its arrivals at A0 are those that the chip
 balances against in both revisions. The following table gives them for the
-routed database of Run 19, with sign-off's extracted parasitics. The means are
-sign-off's ``clocks`` figures; the latest arrival and the skew at SS come from
-``scripts/check_targets.tcl``.
+A0 final database of Run 25, from sign-off's extracted parasitics. The means
+are sign-off's ``clocks`` figures; the latest arrival and the skew at SS come
+from ``scripts/check_targets.tcl`` (``make targets``) on the same parasitics.
 
-.. table:: Table 3. Clock arrivals at the registers, Run 19
+.. table:: Table 3. Clock arrivals at the registers, Run 25
 
    ============  ==========  ==========  ==========  ===============  ========
    Clock         Mean, SS    Mean, TT    Mean, FF    Latest, SS       Skew, SS
    ============  ==========  ==========  ==========  ===============  ========
-   ``core_clk``  314.6 ps    243.6 ps    204.9 ps    348.3 ps         54.3 ps
-   ``axil_clk``  320.8 ps    246.2 ps    205.4 ps    365.3 ps         68.9 ps
+   ``core_clk``  311.4 ps    242.3 ps    204.9 ps    340.9 ps         52.0 ps
+   ``axil_clk``  322.6 ps    250.4 ps    211.7 ps    367.2 ps         68.0 ps
    ============  ==========  ==========  ==========  ===============  ========
 
 ``axil_clk`` is made inside the block by a clock gate that passes every other

@@ -13,7 +13,7 @@ from the A0 database by script.
 
 ![Routed layout](runs/layout_placed.png)
 
-The picture shows the routed A0 block of Run 23 (`make picture
+The picture shows the routed A0 block of Run 25 (`make picture
 PICTURE_DB=build/flow/final/request_decoder.odb`, on the database that its
 sign-off run judged): the ten macros in grey, flip-flops coloured by unit
 (parser blue, splitter red, media queues green, payload buffer orange,
@@ -22,54 +22,28 @@ enters on the west edge and the media ports leave on the east edge.
 
 ## Status
 
-**Run 24, the first `make signoff` from an empty build folder (commit
-6324fa1), did not sign off.** A0's full sign-off printed SIGNOFF FAIL on
-one item: hold at FF in the shift mode, -1.9 ps on 7 AXI4-Lite input
-endpoints. Every other check passed, with setup +17.6 ps at SS, and
-`make targets`, `make scan-shift` and `make four-state` passed. The B0
-ECO stopped in its slew step, with one net at 334.6 ps against 320, so
-B0 had no sign-off run. The fixes are committed (hold repair in the shift
-mode too, commit 8a5d0f4; a slew target of 288 ps with stronger drivers in
-the route ECO, commit 6e01797) but have not yet been routed and judged.
-The record is "Run 24: make signoff from an empty build folder".
-
-The passes below come from Run 23, which continued an earlier build
-folder.
-
-**A0 is signed off (Run 23), but not yet from one clean run.** A full
-`signoff run signoff/request_decoder.toml` printed **SIGNOFF PASS** (30
-checks passed) on the A0 database of Run 23. That database continues Run
-22's build folder: Run 22 built it from an empty folder to the route repair
-at commit 16d1154, and Run 23 added the route ECO at commit f06729f, which
-routes every net again on its guides (about 55 minutes at 12 threads).
-
-Figures of that run:
-- setup +13.8 ps at SS;
-- hold +0.7 ps at FF in the shift mode and +9.0 ps in the functional mode;
-- no pin over the slew limit (worst 0.314 ns against 0.32);
-- drop 2.41%, power 99.4 mW.
+**A0 is signed off from an empty build folder (Run 25, commit 4e8f89d).**
+`make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record` started from an empty
+build folder, built A0 to its GDS in 4 hours 9 minutes, and the full
+`signoff run signoff/request_decoder.toml` on that database printed
+**SIGNOFF PASS** (29 checks passed; `record` not applicable in a run with
+`--record`). Figures:
+- setup +17.8 ps at SS, +27.4 ps at TT, +33.5 ps at FF;
+- hold +8.4 ps at FF in both modes (Run 24 read -1.9 ps in the shift mode);
+- no pin over the slew limit (worst 0.297 ns against 0.32);
+- drop 2.41%, power 99.36 mW;
+- die 32,517 um2 at 1.60, inside the specification's outline.
 
 `make targets`, `make scan-shift` and `make four-state` pass on the same
-database and on that run's SS parasitics. `runs/signoff.csv` holds the
-run's figures. The record is "Run 23: route ECO and B0 with every net
-routed again".
+database and that run's SS parasitics, and `make handoff
+HANDOFF_REVISION=a0` and `make handoff-bad` pass on it. `runs/signoff.csv`
+holds the run's A0 figures. The record is "Run 25: make signoff from an
+empty build folder again".
 
-B0 is **signed off (Run 23)**, also not from one clean run. The B0 ECO,
-made by script from that A0 database, routed every net again with no
-violation left, in 65 minutes at 12 threads. Its first sign-off run
-failed only on slew: one pin at 0.3201 ns against 0.32. A new step,
-`eco/b0_slew_swap.tcl`, swapped that net's driver flop to its SLVT twin,
-which changes no wire; it was run by hand in the build folder, followed by
-the final stage. The full `signoff run signoff/request_decoder_b0.toml`
-then printed **SIGNOFF PASS** (31 checks passed):
-- 0 clock-tree changes;
-- 0.86% of instances disturbed, against 2%;
-- setup +17.1 ps at SS, hold +1.4 ps at FF in the shift mode;
-- `make b0-floorplan` and `make b0-budgets` pass.
+@@B0STATUS@@
 
-Release 1.0 is not declared. Both revisions still need one `make signoff`
-from an empty build folder at one commit that passes, then `make handoff`
-on its databases; see Open items.
+Release 1.0 is not declared: `signoff run ... --release` has not run at
+either level; see Open items.
 
 The RTL is frozen at commit 69aeb03 and has two recorded changes since, in
 the specification's freeze list: the divider's sample of `axil_rst_n`
@@ -84,33 +58,33 @@ below. Each figure names its run. SRAM timing and power rest on the kit's
 typical-only fakeram views and the assumed 4 mW a macro, so every timing,
 power and drop figure is an estimate.
 
-| Target | Specification | A0, Run 23 | Source |
+| Target | Specification | A0, Run 25 | Source |
 |---|---|---|---|
 | Ingress rate, workload run (all streams; atomics alone; atomics with writes) | at least 271 Gb/s | 271.5, 271.5 and 271.5 Gb/s | sign-off `bench` |
 | Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench` |
-| Cells | about 46,000 synthesized (specification, section 1) | 46,160 after synthesis, 61,517 instances in the final netlist | sign-off `size`, `make scan-shift` |
+| Cells | about 46,000 synthesized (specification, section 1) | 46,160 after synthesis, 61,296 instances in the final netlist | sign-off `size`, `make scan-shift` |
 | Die area | 32,130 to 32,710 um2 | 32,517 um2 (228.096 x 142.560 um, 1.600) | sign-off `goals` |
-| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan, 60.8% routed | `check_targets.tcl` |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | +13.8 ps (`payload_write_valid_reg` to `drain_free_entries[1]_reg`); +26.8 ps at TT, +32.9 ps at FF | sign-off `slack` |
-| Hold in both modes at SS, TT and FF | no negative slack | +0.7 ps at FF in the shift mode (`axil_araddr[2]` to `u_axil_registers.read_address[0]_reg`), +9.0 ps at FF in the functional mode; at least +8.7 ps at SS and TT | sign-off `slack` |
-| Slew | 320 ps | 313.7 ps at SS (`slew_split_120663/A`), no pin over | sign-off `electrical` |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 340.0 ps (mean 311.5 ps) and 367.2 ps | `check_targets.tcl`, sign-off SS parasitics |
-| Skew | 80 ps | 50.9 ps core_clk, 68.4 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics |
+| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan, 60.7% routed | `check_targets.tcl` |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | +17.8 ps (`axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg`); +27.4 ps at TT, +33.5 ps at FF | sign-off `slack` |
+| Hold in both modes at SS, TT and FF | no negative slack | +8.4 ps at FF in both modes (`u_packet_parser.queue_entry[4][81]_reg` to `c_sequence[5]_reg`); at least +13.7 ps at SS and TT | sign-off `slack` |
+| Slew | 320 ps | 296.9 ps at FF (`miss_data[13]_reg/SE`), 286.9 ps at SS, no pin over | sign-off `electrical` |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 340.9 ps (mean 311.4 ps) and 367.2 ps | `check_targets.tcl`, sign-off SS parasitics |
+| Skew | 80 ps | 52.0 ps core_clk, 68.0 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics |
 | Port registers from the mean arrival, clock pin slew | 47 ps, 60 ps | pass | sign-off `clocks` |
-| Port-path setup slack for B0 | at least 140 ps | 161.6 ps on the media inputs, 195.3 ps or more on the others | `check_targets.tcl`, sign-off SS parasitics |
-| SLVT share | at most 28% | 8.7% | `check_targets.tcl` |
+| Port-path setup slack for B0 | at least 140 ps | 162.0 ps on the media inputs, 181.3 ps or more on the others | `check_targets.tcl`, sign-off SS parasitics |
+| SLVT share | at most 28% | 8.6% | `check_targets.tcl` |
 | Global routing overflow | none | none, 24.08% usage | global route stage |
-| Detailed routing | clean | 0 violations after pass 7 (detailed route), pass 6 (route repair, Run 22) and pass 6 (route ECO) | stage logs; sign-off `routing` passes |
+| Detailed routing | clean | 0 violations left by the detailed route, the route repair and the route ECO, each of which routes every net | stage logs; sign-off `routing` passes |
 | DRC, LVS, IR drop | clean, clean, 3% a rail | pass (LVS traces metal to the cells' pins, since the kit has no deck); drop 2.41% (VSS), 1.63% (VDD) | sign-off `drc`, `lvs`, `ir` |
-| Power, workload at 943 ps | no target | 99.4 mW | sign-off `power` |
+| Power, workload at 943 ps | no target | 99.36 mW | sign-off `power` |
 | Coverage, mutants, gate-level bench | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught; 24 of 24 | sign-off `coverage`, `mutants`, `gatesim` |
 | Scan shift, four-state reset | pass | pass: 1,796 shift cycles; 18 control outputs known after reset | `make scan-shift`, `make four-state` |
 | B0: disturbed instances, B0 budgets, sign-off | at most 2%; 50/52/45/45%; SIGNOFF PASS | 0.86% (244 added, 102 resized, 185 moved); budgets pass; SIGNOFF PASS in Run 23 with setup +17.1 ps and hold +1.4 ps | sign-off of `request_decoder_b0.toml`, `make b0-budgets` |
 
-The A0 figures come from the full sign-off run on Run 23's final database
-(record "Run 23: route ECO and B0 with every net routed again", section 3)
+The A0 figures come from the full sign-off run on Run 25's final database
+(record "Run 25: make signoff from an empty build folder again", section 3)
 and from `make targets`, `make scan-shift` and `make four-state` on that
-database and that run's SS parasitics.
+database and that run's SS parasitics (section 4).
 
 ## Tools
 
