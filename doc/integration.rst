@@ -285,7 +285,7 @@ in ``eco/`` and the route repair's scripts of ``flow/``:
    watching, so the touched nets get new guides, and every net is then
    routed again in detail on its guides. Among the standing wires the
    detailed router stops on DRT-1231 at pins that nothing touched
-   (Specification, section 7.9). In Run 23 this routing took 65 minutes at
+   (Specification, section 7.9). In Run 25 this routing took 59 minutes at
    12 threads and left no violation.
 #. The routed B0 database is extracted, and LVT cells on paths below a
    10 ps setup margin against the B0 budgets are swapped to their SLVT

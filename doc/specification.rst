@@ -691,7 +691,10 @@ configuration takes the counts from its frozen check and the basis as B0's
 placed cells less those added plus those removed (its goal
 ``eco_disturbed_pct``). On a trial database of the current flow (global
 routing, not signed off) the basis was 60,816 cells, beside 5,125 taps and
-10 macros, so the limit is about 1,200 instances.
+10 macros, so the limit is about 1,200 instances. In Run 25 the basis was
+61,286 (B0's 61,545 placed cells less the 259 added), and the B0 ECO
+added 259, resized 225, moved 187 and removed none: 671 changes, or 1.09%,
+against a limit of 1,225.
 
 7.7 Static IR drop
 ------------------

@@ -9,7 +9,13 @@ during the run. It is the first run with the shift-mode hold repair
 All timing, power and drop figures rest on the typical-only SRAM views and
 are estimates.
 
-@@VERDICT@@
+Both revisions signed off in this run. A0's full sign-off printed
+**SIGNOFF PASS** (29 checks passed) at 02:02, and B0's printed **SIGNOFF
+PASS** (30 checks passed) at 03:05, each on the database that this run
+built. A0's ``signoff run ... --release``, run beside B0's sign-off,
+printed SIGNOFF PASS with ``record`` judged against the figures that the
+run wrote. The whole run, to the end of the own checks, took about 5 hours
+50 minutes on a machine about 20% slower than Run 24's (section 1).
 
 1 Stage times
 =============
@@ -32,14 +38,15 @@ route ECO (every net routed again)         00:18       72
 final, GDS                                 01:30       2
 A0 sign-off at 3 cores, beside B0          01:32       30
 B0 repair, to its reroute                  01:31       8
-B0 detailed routing                        01:39       @@
-B0 sign-off at 6 cores                     @@          @@
+B0 detailed routing to its GDS             01:39       68
+B0 sign-off at 6 cores                     02:47       17
+own checks                                 03:05       3
 =========================================  ==========  ========
 
 A0 reached its GDS 4 hours 9 minutes after the start, 25 minutes later
 than in Run 24, and A0's sign-off printed SIGNOFF PASS at 02:02, 4 hours
 39 minutes after the start. The four routings of every net took 73, 65,
-61 and @@ minutes of router time (detailed route, route repair, route ECO,
+61 and 59 minutes of router time (detailed route, route repair, route ECO,
 B0).
 
 2 A0 stages
@@ -159,5 +166,155 @@ constraints that source a helper, the input delay changed by 100 ps, the
 SPEF without ``media0_ready`` ("1 loaded drivers have no parasitics") and
 the timing model without AXI4-Lite arcs.
 
-@@B0@@
+5 B0
+====
+
+The B0 ECO from Run 25's A0 final database, beside A0's sign-off run:
+
+.. code-block:: text
+
+   b0: 196 pins on the south edge from x 164.384 to 224.936 um
+   b0: 166 port buffers and tie cells moved to their pins
+   b0: 4021 clock cells and 2966 clock nets held
+   before repair: setup -204.5 ps at SS, hold 22.6 ps at SS
+   before repair: port slack miss_fill: -204.5 ps
+   b0: buffers on 282 moved nets
+   after repair: setup 9.2 ps at SS, hold 22.6 ps at SS
+   after repair: port slack ingress 156.5, completion 53.1, media 33.9,
+                 miss_fill 9.2, axil 17.8 ps (over B0's budgets and margin)
+   before FF hold repair (func.sdc): hold 8.4 ps, 0 endpoints
+   after FF hold repair (func.sdc): hold 10.0 ps, 0 endpoints
+   before FF hold repair (shift.sdc): hold 9.3 ps, 0 endpoints
+   after FF hold repair (shift.sdc): hold 10.0 ps, 0 endpoints
+   after setup repair: setup 2.1 ps at SS, hold 22.6 ps at SS
+   netlist diff: A 259 R 57 M 166 W 658 X 0 N 259 D 0
+   nets rerouted: 638
+   route_detail_incremental: wires of 59781 nets destroyed
+   detailed routing: 0 violations left (58 min 56 s, peak 27.3 GB)
+   swapped cells: 185, swaps undone for hold: 0
+   b0 slew: pins over the limit 0, drivers swapped 0, undone for hold 0, pins over the limit after 0
+
+The B0 ECO took 01:31 to 02:47: 8 minutes of repair, the routing of
+every net, the threshold-swap step, the slew step and the GDS. The slew
+step found no pin over the limit: ``_15614_``, which stopped Run 24's B0
+at 334.6 ps, had its driver strengthened in A0's route ECO.
+
+6 B0 sign-off
+=============
+
+``signoff run signoff/request_decoder_b0.toml -j 6 --record`` on the B0
+database, in 17 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS request_decoder_b0: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check, from the A0 final database:
+
+.. code-block:: text
+
+   clock_tree  0 changes
+   logic       0 changes
+   outline     0 changes
+   pins        0 changes    (frozen.except allows the 196 moved bus pins)
+   pin_order   0 changes
+   cells_added 259, cells_resized 225, cells_moved 187, cells_removed 0
+   goals eco_disturbed_pct 1.0949 (at most 2)
+
+The disturbed share is (259 + 225 + 187) / 61,286, A0's placed instances
+in sign-off's count, with taps and fill left out. The frozen check also
+counts 20,659 nets whose wires changed, since B0 routes every net again.
+
+=====================  ========  ========  ========
+Worst slack (ps)       SS        TT        FF
+=====================  ========  ========  ========
+setup, func            +18.4     +27.7     +33.8
+hold, func             +22.1     +13.4     +9.4
+hold, shift            +22.1     +13.4     +9.4
+=====================  ========  ========  ========
+
+- Setup at every corner on the ``axil_rst_n`` sample. The miss/fill
+  outputs after the move: ``miss_data[9]_reg/QN`` to ``miss_data[9]``,
+  +61.7 ps at SS, the worst output path of the block at B0's 45% budget.
+- Hold at FF in both modes: ``payload_write_data[254]_reg/QN`` to
+  ``u_request_splitter.c_descriptor[64]_reg/SI``, +9.4 ps.
+- Slew: no pin over; worst 0.3173 ns at ``miss_data[2]_reg/SE`` at FF.
+  Capacitance: worst 19.93 fF against 23.04 fF.
+- IR drop 2.42% (VSS), power 99.98 mW, cell area 9,697 um2.
+- Port-register skew at SS: ``core_clk`` 23.6 ps, ``axil_clk`` 44.4 ps.
+
+7 Own checks, hand-off and release runs
+=======================================
+
+``make signoff``'s own checks, after B0's sign-off, all passed, and the
+run ended at 03:08 with ``signoff: sign-off run exit 0, B0 sign-off run
+exit 0, own checks exit 0``:
+
+.. code-block:: text
+
+   PASS targets
+   PASS scan-shift
+   PASS four-state
+   PASS b0-budgets        (50% ingress and completion, 52% media, 45% miss/fill
+                           and AXI4-Lite, in both modes)
+   PASS b0-floorplan      (south_bus_pins: 196 pins on the south edge, in order;
+                           macros_unmoved: 10 macros where A0 has them)
+   PASS b0-floorplan-bad  (rejected both planted B0 faults)
+
+Port-path setup slack of each group at B0's budgets, on B0's database and
+the SS parasitics of its sign-off run, from ``scripts/check_targets.tcl``
+run by hand with ``constraints/b0/func.sdc`` (its verdicts against 140 ps
+are A0's margin and do not apply to B0; at B0's budgets each group needs
+0 ps or more):
+
+==============  ==========  ==========
+Group           Input, ps   Output, ps
+==============  ==========  ==========
+ingress         +170.8      +239.1
+completion      +66.4       +241.3
+media           +56.2       +186.4
+miss/fill       +24.9       +61.7
+AXI4-Lite       +18.4       +342.4
+reset           +126.2      \-
+==============  ==========  ==========
+
+The miss/fill paths after the move read -204.5 ps before B0's repair, in
+the flow's session, and +24.9 ps (inputs) and +61.7 ps (outputs) on
+sign-off's parasitics after it.
+
+``make handoff HANDOFF_REVISION=b0`` wrote every view (exit 0), with the
+abstract check (``abstract build/handoff/b0/request_decoder.lef: PASS``),
+both modes' SDC standing alone at all 1238 ports, and each Liberty model
+with 1052 pins with arcs and 186 exempt. ``make handoff-bad
+HANDOFF_REVISION=b0`` rejected every planted fault. Each revision's
+``make handoff`` writes, into ``build/handoff/a0`` or ``b0``:
+
+.. code-block:: text
+
+   request_decoder.gds          request_decoder_SS.spef
+   request_decoder.lef          request_decoder_TT.spef
+   request_decoder.v            request_decoder_FF.spef
+   request_decoder_SS.lib       request_decoder_func.sdc
+   request_decoder_TT.lib       request_decoder_shift.sdc
+   request_decoder_FF.lib       request_decoder_pins.csv
+   manifest.txt                 (SHA-256 of every input and view)
+
+The release runs, with ``--out`` folders of their own, after each full
+sign-off run:
+
+.. code-block:: text
+
+   signoff run signoff/request_decoder.toml --release -j 3
+     PASS  record       20 of 20 items passed
+     SIGNOFF PASS request_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/request_decoder_b0.toml --release -j 8
+     @@B0REL@@
+
+
+
+
 

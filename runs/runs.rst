@@ -43,4 +43,5 @@ count of judged markers of its ``drc`` check.
    22   16d1154   sign-off         +17.3    0.0      2       0          0      9,660      22_closure
    23   f06729f   sign-off         +13.8    0.0      0       0          0      9,660      23_reroute
    24   6324fa1   sign-off         +17.6    0.0      7       0          0      9,634      24_clean_run
+   25   4e8f89d   sign-off         +17.8    0.0      0       0          0      9,638      25_clean_run
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

@@ -21,18 +21,18 @@ request_decoder_b0,bench_ingress_gbps,271.5
 request_decoder_b0,bench_ingress_gbps_atomics,271.5
 request_decoder_b0,bench_ingress_gbps_atomics_writes,271.5
 request_decoder_b0,bench_read_latency_cycles,6
-request_decoder_b0,cell_area_um2,9717.61
+request_decoder_b0,cell_area_um2,9696.69
 request_decoder_b0,core_area_um2,30934.8
 request_decoder_b0,die_area_um2,32517.4
 request_decoder_b0,die_aspect_ratio,1.6
-request_decoder_b0,eco_disturbed_pct,0.861691
+request_decoder_b0,eco_disturbed_pct,1.09487
 request_decoder_b0,excepted_endpoints,2
 request_decoder_b0,exceptions,5
-request_decoder_b0,hold_slack_ns,0.001407
+request_decoder_b0,hold_slack_ns,0.009445
 request_decoder_b0,multicycles,1
 request_decoder_b0,period_ns,0.943
-request_decoder_b0,power_mw,99.9962
-request_decoder_b0,setup_slack_ns,0.01709
+request_decoder_b0,power_mw,99.9787
+request_decoder_b0,setup_slack_ns,0.018374
 request_decoder_b0,synth_cells,46160
 request_decoder_b0,timed_endpoints,50796
-request_decoder_b0,wire_length_um,515442
+request_decoder_b0,wire_length_um,514741

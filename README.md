@@ -40,10 +40,35 @@ HANDOFF_REVISION=a0` and `make handoff-bad` pass on it. `runs/signoff.csv`
 holds the run's A0 figures. The record is "Run 25: make signoff from an
 empty build folder again".
 
-@@B0STATUS@@
+**B0 is signed off in the same run.** The B0 ECO, made by script from
+that A0 database, routed every net again with no violation left, and the
+full `signoff run signoff/request_decoder_b0.toml` printed **SIGNOFF
+PASS** (30 checks passed):
+- 0 clock-tree, logic, outline, pin and pin-order changes outside the moved
+  miss/fill bus;
+- 259 instances added, 225 resized, 187 moved, 0 removed: 1.09% of A0's
+  61,286, against 2%;
+- setup +18.4 ps at SS, hold +9.4 ps at FF in both modes, no pin over the
+  slew limit (worst 0.317 ns);
+- port-path slack at B0's budgets of +18.4 ps or more on every group
+  (AXI4-Lite inputs; the moved miss/fill inputs +24.9 ps), on sign-off's
+  SS parasitics.
 
-Release 1.0 is not declared: `signoff run ... --release` has not run at
-either level; see Open items.
+`make b0-budgets`, `make b0-floorplan` and `make b0-floorplan-bad` pass on
+the B0 database, and `make signoff` ended with every sign-off run and own
+check at exit 0, 5 hours 45 minutes after it started.
+
+**Release 1.0** of both revisions rests on Run 25, at commit 4e8f89d:
+`signoff run ... --release` printed SIGNOFF PASS at both levels, with the
+figures of `runs/signoff.csv` judged by its `record` check, and `make
+handoff` built the views of both revisions from the signed-off databases
+(Integration Notes, section 1). Nothing stands in `signoff/pending`. The
+commits after 4e8f89d change the records and documents, add the
+`ROUTE_ROUNDS` setting, whose default keeps every stage's inputs and
+settings as Run 25 hashed them, and mend the planting of the SPEF fault
+in `make handoff-bad`. The
+items under Open items stay open: they are listed misses and limits of
+the flow, and none is a sign-off check.
 
 The RTL is frozen at commit 69aeb03 and has two recorded changes since, in
 the specification's freeze list: the divider's sample of `axil_rst_n`
@@ -79,7 +104,7 @@ power and drop figure is an estimate.
 | Power, workload at 943 ps | no target | 99.36 mW | sign-off `power` |
 | Coverage, mutants, gate-level bench | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught; 24 of 24 | sign-off `coverage`, `mutants`, `gatesim` |
 | Scan shift, four-state reset | pass | pass: 1,796 shift cycles; 18 control outputs known after reset | `make scan-shift`, `make four-state` |
-| B0: disturbed instances, B0 budgets, sign-off | at most 2%; 50/52/45/45%; SIGNOFF PASS | 0.86% (244 added, 102 resized, 185 moved); budgets pass; SIGNOFF PASS in Run 23 with setup +17.1 ps and hold +1.4 ps | sign-off of `request_decoder_b0.toml`, `make b0-budgets` |
+| B0: disturbed instances, B0 budgets, sign-off | at most 2%; 50/52/45/45%; SIGNOFF PASS | 1.09% (259 added, 225 resized, 187 moved), Run 25; budgets pass; SIGNOFF PASS in Run 25 with setup +18.4 ps and hold +9.4 ps | sign-off of `request_decoder_b0.toml`, `make b0-budgets` |
 
 The A0 figures come from the full sign-off run on Run 25's final database
 (record "Run 25: make signoff from an empty build folder again", section 3)
@@ -106,8 +131,8 @@ mutant (`make mutant-proof`), the unit benches, the flow through global
 placement with its own checks, the floorplan and scan check with its planted
 faults, the check of B0's port budgets on the placed design and on a planted
 fault, and `signoff run --early` of A0 and of B0 on the placed database. On a
-clean clone of commit 8a5d0f4 it took 12.4 minutes on 15 cores, beside a
-flow run at 12 threads.
+clean clone of commit 1e09c6a it took 9.9 minutes on 15 cores, beside a
+detailed routing at 12 threads.
 
 Other targets:
 
@@ -117,7 +142,7 @@ Other targets:
 | `make clock-tree`, `global-route`, `detail-route`, `final`, `gds` | the later stages, each from the one before |
 | `make route-repair` | slew, setup and hold repair on the extracted routes in sessions of one corner each, the changes applied to the routed database as a netlist diff with incremental global routing of the touched nets, then detailed routing of every net again in a new session (`REPAIR_REROUTE = all`), and LVT-to-SLVT swaps on the paths below the setup margin on its own extraction |
 | `make route-eco` | one more round on the extraction of the routed database: slew, setup and hold repair, buffers and SLVT drivers for nets that stay over the slew limit, detailed routing of every net again on its guides (`ECO_REROUTE = all`), and the LVT-to-SLVT swap step; the final stage starts from it |
-| `make signoff` | every stage from a clean checkout to the A0 GDS, then the full `signoff run` of A0 on `SIGNOFF_BESIDE_CORES` cores beside the B0 ECO to its GDS, the full `signoff run` of B0, the pin order tables and the own checks |
+| `make signoff` | every stage from a clean checkout to the A0 GDS, then the full `signoff run` of A0 on `SIGNOFF_BESIDE_CORES` cores beside the B0 ECO to its GDS, the full `signoff run` of B0, the pin order tables and the own checks; `ROUTE_ROUNDS=1` leaves out the route repair and runs the route ECO on the detailed route (not yet run through sign-off) |
 | `make b0` | the B0 ECO from the A0 final database, to its GDS (Integration Notes, section 8) |
 | `make b0-budgets`, `b0-floorplan` | B0's port budgets as the timer holds them in both modes, and the floorplan and pin check on the B0 database |
 | `make targets` | utilization, SLVT share, insertion delay and skew of each clock, and port-path slack against the B0 margin |
@@ -138,13 +163,15 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
-- **No `make signoff` from an empty build folder has passed.** Run 24
-  (commit 6324fa1) failed A0 on shift-mode hold at FF (-1.9 ps) and B0 on
-  slew (334.6 ps against 320, in the B0 ECO's own step). Its A0 took 3
-  hours 44 minutes to the GDS, and B0 failed at 5 hours 4 minutes; a run
-  that passes comes to about 5.5 hours, against the five that the closure
-  plan sets. Four full detailed routings of 55 to 66 minutes each are
-  most of it.
+- **The five-hour target of the closure plan is missed.** Run 25 reached
+  A0's GDS in 4 hours 9 minutes and A0's SIGNOFF PASS in 4 hours 39
+  minutes; B0 signed off at 5 hours 42 minutes, and the own checks ended at
+  5 hours 45 minutes. Four routings of every net, of 61 to 73 minutes of
+  router time each at 12 threads on this machine, are most of it; the same
+  detailed routing took 61 minutes on Run 24's machine and 73 on Run 25's.
+  `make signoff ROUTE_ROUNDS=1` leaves out the route repair and saves one
+  of them; its hold margin comes from Run 25's measured drift
+  (specification, section 7.9), and it has not yet been routed and judged.
 - **Incremental detailed routing cannot finish on this block**, so the
   route repair, the route ECO and B0 each route every net again. The
   router's first pass stops on DRT-1231 at
@@ -152,21 +179,6 @@ copy of the database and requires the check to fail on it.
   database, where no net lacks wires. Before it stops, it reads 1,385
   violations in wires that its own detailed route had left clean (record
   "Run 23: route ECO and B0 with every net routed again", section 1).
-- **Hold at FF in the shift mode** was +0.7 ps in Run 23 and -1.9 ps in
-  Run 24, on AXI4-Lite inputs, which in that mode count from `core_clk`'s
-  mean arrival, about 20 ps ahead of their registers. The flow timed the
-  functional mode only. The route repair, the route ECO and the B0 ECO now
-  repair hold at FF in the shift mode too (commit 8a5d0f4); on Run 24's
-  databases that session reached +8.2 ps (A0) and +10.1 ps (B0) before
-  routing. It has not yet been through routing and sign-off.
-- **Slew of `_15614_` after B0's reroute**: 334.6 ps against 320 in Run
-  24, with its INVx1 driver already SLVT, so B0's threshold-swap step
-  could not mend it and stopped the ECO. The route ECO now judges slew
-  against 288 ps and gives flagged drivers their next drive strength
-  (commit 6e01797); not yet routed and judged.
-- **`make handoff`** ran for A0 on Run 23's database (exit 0) but not for
-  B0, and not on Run 24's databases, which did not sign off. Release 1.0
-  is not declared.
 - **The two-corner session of the threshold-swap step** reads the
   `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
   slow delays up to its divider at FF there, and the step spends its round
