@@ -312,7 +312,20 @@ sign-off run:
      PASS  record       20 of 20 items passed
      SIGNOFF PASS request_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
    signoff run signoff/request_decoder_b0.toml --release -j 8
-     @@B0REL@@
+     ERROR rebuilt      0 of 1 items passed
+             error run: rebuilt.built: there is no file build/handoff/b0/request_decoder_pins.csv
+     PASS  record       21 of 21 items passed
+     SIGNOFF FAIL request_decoder_b0 (not signed off): 30 passed; failed: rebuilt
+
+B0's release run was started at the same moment as ``make handoff
+HANDOFF_REVISION=b0``, which empties ``build/handoff/b0`` first, so the
+pin order table that the ``rebuilt`` check compares with
+``doc/pin_order_b0.csv`` was missing when the check read it. The same
+check passed in B0's full sign-off run of ``make signoff``, and again
+alone after the hand-off had written the table (``signoff run
+signoff/request_decoder_b0.toml --only rebuilt``: PASS, a partial run that
+signs nothing off). Every other check of the release run passed. B0's
+release run has not been repeated, so release 1.0 is not declared.
 
 
 

@@ -58,17 +58,20 @@ PASS** (30 checks passed):
 the B0 database, and `make signoff` ended with every sign-off run and own
 check at exit 0, 5 hours 45 minutes after it started.
 
-**Release 1.0** of both revisions rests on Run 25, at commit 4e8f89d:
-`signoff run ... --release` printed SIGNOFF PASS at both levels, with the
-figures of `runs/signoff.csv` judged by its `record` check, and `make
-handoff` built the views of both revisions from the signed-off databases
-(Integration Notes, section 1). Nothing stands in `signoff/pending`. The
-commits after 4e8f89d change the records and documents, add the
-`ROUTE_ROUNDS` setting, whose default keeps every stage's inputs and
-settings as Run 25 hashed them, and mend the planting of the SPEF fault
-in `make handoff-bad`. The
-items under Open items stay open: they are listed misses and limits of
-the flow, and none is a sign-off check.
+**Release 1.0 is not declared.** A0's `signoff run ... --release`
+printed SIGNOFF PASS, with the figures of `runs/signoff.csv` judged by its
+`record` check. B0's release run printed SIGNOFF FAIL on `rebuilt` alone:
+it was started beside `make handoff HANDOFF_REVISION=b0`, which empties
+`build/handoff/b0` first, so the pin order table that the check reads was
+missing. The check passed in B0's full sign-off run and again alone after
+the hand-off (record "Run 25: make signoff from an empty build folder
+again", section 7); B0's release run has not been repeated. `make
+handoff` built the views of both revisions from the signed-off databases,
+and `make handoff-bad` rejected every planted fault on each. Nothing
+stands in `signoff/pending`. The commits after 4e8f89d change the records
+and documents, add the `ROUTE_ROUNDS` setting, whose default keeps every
+stage's inputs and settings as Run 25 hashed them, and mend the planting
+of the SPEF fault in `make handoff-bad`.
 
 The RTL is frozen at commit 69aeb03 and has two recorded changes since, in
 the specification's freeze list: the divider's sample of `axil_rst_n`
@@ -163,6 +166,9 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
+- **B0's release run** is to be repeated after `make handoff
+  HANDOFF_REVISION=b0` has ended, on Run 25's B0 database (about 15
+  minutes at 8 cores); then release 1.0 can be declared.
 - **The five-hour target of the closure plan is missed.** Run 25 reached
   A0's GDS in 4 hours 9 minutes and A0's SIGNOFF PASS in 4 hours 39
   minutes; B0 signed off at 5 hours 42 minutes, and the own checks ended at
