@@ -558,7 +558,7 @@ bench-depth:
 # the target unless its key stands in signoff/pending. check_targets reads
 # the SS parasitics that the full run extracted from the final database; if
 # that file is missing, the check fails.
-OWN_CHECKS  := targets scan-shift four-state b0-budgets b0-floorplan b0-floorplan-bad
+OWN_CHECKS  := targets scan-shift four-state b0-budgets b0-floorplan b0-floorplan-bad b0-scan-shift b0-four-state
 SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/SS.spef
 
 .PHONY: signoff own-checks
@@ -629,13 +629,24 @@ picture: $(PICTURE_DB)
 GATE_SIM_DB  ?= $(FINAL_DB)
 GATE_SIM_DIR := $(FLOW)/gate_sim
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad b0-scan-shift b0-four-state
 
 scan-shift: $(GATE_SIM_DB)
 	python3 scripts/scan_shift_sim.py --database $(GATE_SIM_DB) --work-dir $(GATE_SIM_DIR)/scan_shift
 
 four-state: $(GATE_SIM_DB)
 	python3 scripts/four_state_reset.py --database $(GATE_SIM_DB) --work-dir $(GATE_SIM_DIR)/four_state
+
+# The same two runs on the B0 database: the B0 ECO adds buffers and hold
+# cells and resizes cells, some of them on scan paths, and sign-off's equiv
+# check compares the netlists with scan_en and scan_mode at 0 only.
+GATE_SIM_B0_DIR := $(FLOW)/gate_sim_b0
+
+b0-scan-shift: $(B0_DB)
+	python3 scripts/scan_shift_sim.py --database $(B0_DB) --work-dir $(GATE_SIM_B0_DIR)/scan_shift
+
+b0-four-state: $(B0_DB)
+	python3 scripts/four_state_reset.py --database $(B0_DB) --work-dir $(GATE_SIM_B0_DIR)/four_state
 
 # The shift must fail on a copy with chain 3 cut in the middle and a scan
 # enable of chain 5 tied low, and pass the other six chains.

@@ -317,17 +317,49 @@ sign-off run:
      PASS  record       21 of 21 items passed
      SIGNOFF FAIL request_decoder_b0 (not signed off): 30 passed; failed: rebuilt
 
-B0's release run was started at the same moment as ``make handoff
+B0's first release run was started at the same moment as ``make handoff
 HANDOFF_REVISION=b0``, which empties ``build/handoff/b0`` first, so the
 pin order table that the ``rebuilt`` check compares with
 ``doc/pin_order_b0.csv`` was missing when the check read it. The same
 check passed in B0's full sign-off run of ``make signoff``, and again
 alone after the hand-off had written the table (``signoff run
 signoff/request_decoder_b0.toml --only rebuilt``: PASS, a partial run that
-signs nothing off). Every other check of the release run passed. B0's
-release run has not been repeated, so release 1.0 is not declared.
+signs nothing off).
 
+B0's release run was then repeated on the same B0 database and hand-off
+folder, with nothing else running, at commit e150d8c (which changes only
+records and documents against the run's commit), and took 14 minutes:
 
+.. code-block:: text
 
+   signoff run signoff/request_decoder_b0.toml --release -j 8 --out build/signoff/b0_release
+     PASS  rebuilt      1 of 1 items passed
+     PASS  frozen       6 of 6 items passed
+     PASS  goals        7 of 7 items passed
+     PASS  record       21 of 21 items passed
+     SIGNOFF PASS request_decoder_b0: 31 passed; not applicable: antenna, levels, faults
 
+Release 1.0 is declared on Run 25's databases.
 
+8 Scan shift and four-state reset on B0
+=======================================
+
+The scan shift and the four-state reset run had been own checks of A0
+alone. They were run on Run 25's B0 database after the release run, by
+the targets ``b0-scan-shift`` and ``b0-four-state``, which ``make signoff``
+now runs among its own checks:
+
+.. code-block:: text
+
+   netlist: 61555 instances, 11807 SDFH flops, 0 other flops
+   PASS coverage: 11807 flops on 8 chains, every SDFH flop once
+   PASS balance: lengths 1475 to 1476
+   scan_shift_sim: PASS, 1796 shift cycles (113 s)
+   four_state_reset: PASS, 18 control outputs, 320 cycles after 8 of reset (27 s)
+
+``make scan-shift-bad`` and ``make four-state-bad`` were run after them
+on copies of A0's and of B0's database (``GATE_SIM_DB`` set to each), and
+rejected their planted faults on both: chains 3 and 5 failed and the other
+six passed ("scan_shift_sim rejected both planted faults"), and the
+unreset ``completion_valid`` was the one control output that failed
+("four_state_reset rejected the planted fault").

@@ -20,6 +20,54 @@ sign-off run judged): the ten macros in grey, flip-flops coloured by unit
 AXI4-Lite yellow, completion pink), and other cells in light grey. Ingress
 enters on the west edge and the media ports leave on the east edge.
 
+## Release 1.0
+
+Release 1.0 ships A0 and B0. Every figure of the release comes from Run 25
+at commit 4e8f89d: one `make signoff` from an empty build folder that built
+A0 to its GDS and B0 by its ECO, and printed **SIGNOFF PASS** for both. The
+release runs (`signoff run ... --release`) printed SIGNOFF PASS for both
+revisions on those databases. What is closed and what is open is under
+"Status" and "Open items" below.
+
+## Targets and results
+
+The targets of the specification against what has been measured are given
+below. Every figure is from Run 25 (record "Run 25: make signoff from an
+empty build folder again"). SRAM timing and power rest on the kit's
+typical-only fakeram views and the assumed 4 mW a macro, so every timing,
+power and drop figure is an estimate.
+
+| Target | Specification | A0, Run 25 | B0, Run 25 | Source |
+|---|---|---|---|---|
+| Ingress rate, workload run (all streams; atomics alone; atomics with writes) | at least 271 Gb/s | 271.5, 271.5 and 271.5 Gb/s | the same (the bench runs on B0's netlist) | sign-off `bench` |
+| Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | sign-off `bench` |
+| Cells | about 46,000 synthesized (specification, section 1) | 46,160 after synthesis, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | sign-off `size`, `make scan-shift`, sign-off `frozen` |
+| Die area | 32,130 to 32,710 um2 | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | sign-off `goals`, `frozen` |
+| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan, 60.7% routed | 60.9% routed | `check_targets.tcl` |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | +17.8 ps (`axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg`); +27.4 ps at TT, +33.5 ps at FF | +18.4 ps (the same path); +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
+| Hold in both modes at SS, TT and FF | no negative slack | +8.4 ps at FF in both modes (`u_packet_parser.queue_entry[4][81]_reg` to `c_sequence[5]_reg`); at least +13.7 ps at SS and TT | +9.4 ps at FF in both modes (`payload_write_data[254]_reg` to `u_request_splitter.c_descriptor[64]_reg`); at least +13.4 ps at SS and TT | sign-off `slack` |
+| Slew | 320 ps | 296.9 ps at FF (`miss_data[13]_reg/SE`), 286.9 ps at SS, no pin over | 317.3 ps at FF (`miss_data[2]_reg/SE`), 303.7 ps at SS, no pin over | sign-off `electrical` |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 340.9 ps (mean 311.4 ps) and 367.2 ps | 341.6 ps (mean 311.7 ps) and 365.5 ps, with the tree frozen | `check_targets.tcl`, sign-off SS parasitics |
+| Skew | 80 ps | 52.0 ps core_clk, 68.0 ps axil_clk | 52.0 ps, 67.8 ps | `check_targets.tcl`, sign-off SS parasitics |
+| Port registers from the mean arrival, clock pin slew | 47 ps, 60 ps | pass | pass | sign-off `clocks` |
+| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | 162.0 ps on the media inputs, 181.3 ps or more on the others | +18.4 ps or more on every group; the moved miss/fill bus +24.9 ps (inputs) and +61.7 ps (outputs) | `check_targets.tcl`, sign-off SS parasitics |
+| SLVT share | at most 28% | 8.6% | 8.9% | `check_targets.tcl` |
+| Global routing overflow | none | none, 24.08% usage | incremental global routing of the touched nets | global route stage, B0 ECO |
+| Detailed routing | clean | 0 violations left by the detailed route, the route repair and the route ECO, each of which routes every net | 0 violations left; every net routed again (see "Open items") | stage logs; sign-off `routing` passes |
+| DRC, LVS, IR drop | clean, clean, 3% a rail | pass (LVS traces metal to the cells' pins, since the kit has no deck); drop 2.41% (VSS), 1.63% (VDD) | pass; drop 2.42% (VSS), 1.63% (VDD) | sign-off `drc`, `lvs`, `ir` |
+| Power, workload at 943 ps | no target | 99.36 mW | 99.98 mW | sign-off `power` |
+| Coverage, mutants, gate-level bench | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught; 24 of 24 | the same RTL; 24 of 24 on B0's netlist | sign-off `coverage`, `mutants`, `gatesim` |
+| Scan shift, four-state reset | pass | pass: 1,796 shift cycles; 18 control outputs known after reset | pass on B0's database, the same figures (run after Run 25 with the targets `b0-scan-shift` and `b0-four-state`, which `make signoff` now runs) | `make scan-shift`, `make four-state`, `make b0-scan-shift`, `make b0-four-state` |
+| B0: disturbed instances, B0 budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | \- | 1.09% (259 added, 225 resized, 187 moved, 0 removed, of 61,286); budgets pass in both modes; 0 clock-tree changes | sign-off `goals` and `frozen`, `make b0-budgets` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
+
+The A0 figures come from the full sign-off run on Run 25's final database
+(record, section 3) and from `make targets`, `make scan-shift` and `make
+four-state` on that database and that run's SS parasitics (section 4). The
+B0 figures come from B0's full sign-off run (section 6) and from
+`check_targets.tcl` with B0's constraints on B0's database and its SS
+parasitics (section 7).
+
 ## Status
 
 **A0 is signed off from an empty build folder (Run 25, commit 4e8f89d).**
@@ -58,61 +106,36 @@ PASS** (30 checks passed):
 the B0 database, and `make signoff` ended with every sign-off run and own
 check at exit 0, 5 hours 45 minutes after it started.
 
-**Release 1.0 is not declared.** A0's `signoff run ... --release`
-printed SIGNOFF PASS, with the figures of `runs/signoff.csv` judged by its
-`record` check. B0's release run printed SIGNOFF FAIL on `rebuilt` alone:
-it was started beside `make handoff HANDOFF_REVISION=b0`, which empties
-`build/handoff/b0` first, so the pin order table that the check reads was
-missing. The check passed in B0's full sign-off run and again alone after
-the hand-off (record "Run 25: make signoff from an empty build folder
-again", section 7); B0's release run has not been repeated. `make
-handoff` built the views of both revisions from the signed-off databases,
-and `make handoff-bad` rejected every planted fault on each. Nothing
-stands in `signoff/pending`. The commits after 4e8f89d change the records
-and documents, add the `ROUTE_ROUNDS` setting, whose default keeps every
-stage's inputs and settings as Run 25 hashed them, and mend the planting
-of the SPEF fault in `make handoff-bad`.
+**Release 1.0.** Both release runs printed **SIGNOFF PASS** on Run 25's
+databases: `signoff run signoff/request_decoder.toml --release` (30 checks
+passed, `record` among them, which judges `runs/signoff.csv`) and
+`signoff run signoff/request_decoder_b0.toml --release -j 8` (31 checks
+passed), each with an `--out` folder of its own. Every figure of the
+release comes from Run 25, at commit 4e8f89d. B0's first release run had
+failed on `rebuilt` alone, because it was started beside `make handoff
+HANDOFF_REVISION=b0`, which empties `build/handoff/b0` first; the second
+was started after the hand-off had ended, on the same B0 database (record
+"Run 25: make signoff from an empty build folder again", section 7).
+`make handoff` built the views of both revisions from the signed-off
+databases, and `make handoff-bad` rejected every planted fault on each.
+Nothing stands in `signoff/pending`. The commits after 4e8f89d change the
+records and documents, add the `ROUTE_ROUNDS` setting, whose default keeps
+every stage's inputs and settings as Run 25 hashed them, and mend the
+planting of the SPEF fault in `make handoff-bad`.
+
+Closed: A0 and B0 signed off from one `make signoff` from an empty build
+folder, the own checks of both revisions, the hand-off views of both
+revisions, and both release runs. Open, below under "Open items": the
+five-hour target, the routing of every net again in the route repair, the
+route ECO and B0 (not an incremental routing of the touched nets), one
+surviving mutant, two unit bench misses, and the threshold-swap step's
+two-corner reading of `axil_rst_n`.
 
 The RTL is frozen at commit 69aeb03 and has two recorded changes since, in
 the specification's freeze list: the divider's sample of `axil_rst_n`
 (commit 2290691) and the alternation of atomics between the payload banks
 (commit 35d079c), which takes a stream of atomics alone from 175.1 Gb/s to
 271.5 Gb/s.
-
-## Targets and results
-
-The targets of the specification against what has been measured are given
-below. Each figure names its run. SRAM timing and power rest on the kit's
-typical-only fakeram views and the assumed 4 mW a macro, so every timing,
-power and drop figure is an estimate.
-
-| Target | Specification | A0, Run 25 | Source |
-|---|---|---|---|
-| Ingress rate, workload run (all streams; atomics alone; atomics with writes) | at least 271 Gb/s | 271.5, 271.5 and 271.5 Gb/s | sign-off `bench` |
-| Single-flit read latency | at most 7 cycles | 6 cycles | sign-off `bench` |
-| Cells | about 46,000 synthesized (specification, section 1) | 46,160 after synthesis, 61,296 instances in the final netlist | sign-off `size`, `make scan-shift` |
-| Die area | 32,130 to 32,710 um2 | 32,517 um2 (228.096 x 142.560 um, 1.600) | sign-off `goals` |
-| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan, 60.7% routed | `check_targets.tcl` |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | +17.8 ps (`axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg`); +27.4 ps at TT, +33.5 ps at FF | sign-off `slack` |
-| Hold in both modes at SS, TT and FF | no negative slack | +8.4 ps at FF in both modes (`u_packet_parser.queue_entry[4][81]_reg` to `c_sequence[5]_reg`); at least +13.7 ps at SS and TT | sign-off `slack` |
-| Slew | 320 ps | 296.9 ps at FF (`miss_data[13]_reg/SE`), 286.9 ps at SS, no pin over | sign-off `electrical` |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 340.9 ps (mean 311.4 ps) and 367.2 ps | `check_targets.tcl`, sign-off SS parasitics |
-| Skew | 80 ps | 52.0 ps core_clk, 68.0 ps axil_clk | `check_targets.tcl`, sign-off SS parasitics |
-| Port registers from the mean arrival, clock pin slew | 47 ps, 60 ps | pass | sign-off `clocks` |
-| Port-path setup slack for B0 | at least 140 ps | 162.0 ps on the media inputs, 181.3 ps or more on the others | `check_targets.tcl`, sign-off SS parasitics |
-| SLVT share | at most 28% | 8.6% | `check_targets.tcl` |
-| Global routing overflow | none | none, 24.08% usage | global route stage |
-| Detailed routing | clean | 0 violations left by the detailed route, the route repair and the route ECO, each of which routes every net | stage logs; sign-off `routing` passes |
-| DRC, LVS, IR drop | clean, clean, 3% a rail | pass (LVS traces metal to the cells' pins, since the kit has no deck); drop 2.41% (VSS), 1.63% (VDD) | sign-off `drc`, `lvs`, `ir` |
-| Power, workload at 943 ps | no target | 99.36 mW | sign-off `power` |
-| Coverage, mutants, gate-level bench | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught; 24 of 24 | sign-off `coverage`, `mutants`, `gatesim` |
-| Scan shift, four-state reset | pass | pass: 1,796 shift cycles; 18 control outputs known after reset | `make scan-shift`, `make four-state` |
-| B0: disturbed instances, B0 budgets, sign-off | at most 2%; 50/52/45/45%; SIGNOFF PASS | 1.09% (259 added, 225 resized, 187 moved), Run 25; budgets pass; SIGNOFF PASS in Run 25 with setup +18.4 ps and hold +9.4 ps | sign-off of `request_decoder_b0.toml`, `make b0-budgets` |
-
-The A0 figures come from the full sign-off run on Run 25's final database
-(record "Run 25: make signoff from an empty build folder again", section 3)
-and from `make targets`, `make scan-shift` and `make four-state` on that
-database and that run's SS parasitics (section 4).
 
 ## Tools
 
@@ -148,6 +171,7 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to the A0 GDS, then the full `signoff run` of A0 on `SIGNOFF_BESIDE_CORES` cores beside the B0 ECO to its GDS, the full `signoff run` of B0, the pin order tables and the own checks; `ROUTE_ROUNDS=1` leaves out the route repair and runs the route ECO on the detailed route (not yet run through sign-off) |
 | `make b0` | the B0 ECO from the A0 final database, to its GDS (Integration Notes, section 8) |
 | `make b0-budgets`, `b0-floorplan` | B0's port budgets as the timer holds them in both modes, and the floorplan and pin check on the B0 database |
+| `make b0-scan-shift`, `b0-four-state` | the scan shift and the four-state reset run on the B0 database |
 | `make targets` | utilization, SLVT share, insertion delay and skew of each clock, and port-path slack against the B0 margin |
 | `make scan-shift` | a gate-level shift through every scan chain |
 | `make mutant-proof` | the proof that the mutant left alive by the mutants check is equivalent, with the same bit held at 0 as its planted fault |
@@ -166,9 +190,6 @@ copy of the database and requires the check to fail on it.
 
 ## Open items
 
-- **B0's release run** is to be repeated after `make handoff
-  HANDOFF_REVISION=b0` has ended, on Run 25's B0 database (about 15
-  minutes at 8 cores); then release 1.0 can be declared.
 - **The five-hour target of the closure plan is missed.** Run 25 reached
   A0's GDS in 4 hours 9 minutes and A0's SIGNOFF PASS in 4 hours 39
   minutes; B0 signed off at 5 hours 42 minutes, and the own checks ended at
