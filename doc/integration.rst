@@ -260,8 +260,9 @@ against the chip's share.
 ======
 
 The block has eight scan chains of SDFH flip-flops, from ``scan_in[i]`` to
-``scan_out[i]`` on the south edge, of 1,475 or 1,476 flip-flops each (Run
-21). Each flip-flop has only a QN output, so a chain inverts the shifted value
+``scan_out[i]`` on the south edge, of 1,475 or 1,476 flip-flops each, in
+both revisions: ``make scan-shift`` and ``make b0-scan-shift`` shifted
+every chain through on Run 25's A0 and B0 databases (1,796 shift cycles). Each flip-flop has only a QN output, so a chain inverts the shifted value
 at every stage. ``scan_mode`` high holds the divider's gate open, and
 ``scan_en`` high selects the shift path and opens every clock gate through its
 test enable, so every register shifts on ``clk``. The chip shifts at 100 MHz,
