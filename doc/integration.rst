@@ -341,3 +341,65 @@ table.
    * - chip supply
      - Feed VDD and VSS at every bump site of the Specification, Table 11, with
        each copy aligned to the array as in section 6.1.
+
+10 Known Limits and Listed Misses
+=================================
+
+The following limits apply to both revisions, with figures from Run 25
+(record "Run 25: make signoff from an empty build folder again") unless
+another run is named. Nothing stands in the sign-off's pending list.
+
+.. list-table:: Table 6. Known limits and listed misses
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Limit
+   * - SRAM views
+     - The fakeram and fakeregfile views are typical only, and each macro's
+       power is the assumed 4 mW at SS (section 6). Every timing, power and
+       drop figure through a macro is an estimate.
+   * - Parasitics
+     - The kit has one set of resistance and capacitance values, so the SS,
+       TT and FF SPEF files of a revision are one file, and the corners
+       differ only in the cells' views (section 1.1).
+   * - Hold margin at the top
+     - The worst hold slack at FF is +8.4 ps in A0 and +9.4 ps in B0. Hold
+       timed flat at the top can read a few picoseconds worse than the
+       block alone, so the chip's own hold margin at the block's ports
+       comes from its flat timing, not from these figures.
+   * - Layout checks
+     - The kit has no LVS deck: sign-off's LVS traces the metal to the
+       cells' pins and compares the GDS with the database. It has no
+       antenna rules, so antennas are not checked. Sign-off's DRC deck ran
+       on 69 of the die's 345 windows, and sign-off does not judge the
+       markers of 18 rules that stock blocks break too (76,362 markers in
+       B0's release run).
+   * - Scan in the equivalence check
+     - Sign-off's equivalence check compares the netlists with ``scan_en``
+       and ``scan_mode`` at 0. The chains are checked by a gate-level shift
+       through every chain of each revision (section 7).
+   * - B0 routing
+     - The B0 ECO routes every net again, not only the touched nets,
+       because incremental detailed routing stops on pins that no change
+       touched (Specification, section 7.9). Sign-off's frozen check counts
+       20,659 nets whose wires changed, so B0's parasitics differ from A0's
+       across the block, and each revision has its own views.
+   * - Throughput corner cases
+     - Two unit bench cases of the payload buffer's drain miss and stay
+       listed (``make unit``): writes alternating between two media ports
+       in 16 KB granules behind a depth-4 media queue reach 0.897 of line
+       rate, and a stage T that issues every piece of a request at once,
+       with 64 B writes, falls behind ingress too. The shipped block has
+       depth-12 media queues and a stage T that issues one piece a cycle,
+       whose cases pass.
+   * - Mutants
+     - One RTL mutant, a write-pointer bit of stage T
+       (``request_splitter.sv`` line 437), survives the bench. Its proof of
+       equivalence with the unmutated design runs in CI, so no test can
+       catch it.
+   * - Flow run time
+     - ``make signoff`` from an empty build folder took 5 hours 45 minutes
+       on this machine, against a target of five hours, because the flow
+       routes every net four times: in the detailed route, in each of
+       A0's two repair rounds, and in B0.

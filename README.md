@@ -200,12 +200,16 @@ copy of the database and requires the check to fail on it.
   of them; its hold margin comes from Run 25's measured drift
   (specification, section 7.9), and it has not yet been routed and judged.
 - **Incremental detailed routing cannot finish on this block**, so the
-  route repair, the route ECO and B0 each route every net again. The
-  router's first pass stops on DRT-1231 at
-  `u_media_queue0.entries[4][43]_reg/SE` even on Run 22's route repair
-  database, where no net lacks wires. Before it stops, it reads 1,385
-  violations in wires that its own detailed route had left clean (record
-  "Run 23: route ECO and B0 with every net routed again", section 1).
+  route repair, the route ECO and B0 each route every net again, although
+  B0's plan asks for the touched nets alone. In Run 26 B0 was routed with
+  `B0_REROUTE=touched` on Run 25's B0 inputs: the router stopped on
+  DRT-1231 at `u_media_queue0.entries[4][43]_reg/SE` in its first pass,
+  and, with that net unrouted, at two SI pins in its third pass; two of
+  the three pins had stopped Run 22's route ECO too. The standing wire of
+  each of those nets touches its pin's M2 bar at both ends (SE) or beside
+  the pin's via to M1 (SI) (record "Run 26: trials of the B0 and one-round
+  routing settings", section 1); why the router then finds no access point
+  was not settled.
 - **The two-corner session of the threshold-swap step** reads the
   `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
   slow delays up to its divider at FF there, and the step spends its round
