@@ -93,8 +93,9 @@ FINAL_GDS    := $(FLOW)/final/$(DESIGN).gds
 # 2: the route repair, then the route ECO on its result. 1: the route ECO
 # alone, on the detailed route stage's database, with the route repair's
 # setup margin and hold buffer share, and ONE_ROUND_HOLD_MARGIN_PS at FF;
-# it saves one routing of every net (65 to 77 minutes at 12 threads) and
-# has not yet been routed and judged. In Run 25 the route repair's reroute
+# it saves one routing of every net (65 to 77 minutes at 12 threads). In
+# Run 26, on Run 25's detailed route, sign-off read hold -4.1 ps at FF on
+# two endpoints after it, so A0 did not sign off. In Run 25 the route repair's reroute
 # took FF hold from +8.0 ps to -2.6 ps. On Run 25's detailed route a hold
 # margin of 12 ps took 144 hold buffers and kept setup at +17.8 ps at SS,
 # and 15 ps took 326 and left +1.9 ps (specification, section 7.9). The

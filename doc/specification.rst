@@ -854,9 +854,17 @@ FF hold margin         Hold buffers  Setup after, SS    Worst setup path
 
 The buffer counts are the functional mode's, then the shift mode's. The
 one-round flow takes 12 ps (``ONE_ROUND_HOLD_MARGIN_PS``), which leaves
-about 1.4 ps over the measured drift in the flow's own reading; it has
-not yet been routed and judged by sign-off, and the default stays at two
-rounds.
+about 1.4 ps over the measured drift in the flow's own reading.
+
+Run 26 routed and judged it on Run 25's detailed route. The route ECO
+repaired FF hold to +12.0 ps in both modes, and sign-off then read setup
++18.3 ps at SS but hold -4.1 ps at FF on two endpoints, the worse of them
+the write-data pin ``wd_in[30]`` of ``u_address_translator.u_way0.u_mem``:
+routing every net again moved that endpoint by at least 16.1 ps. A margin
+that covers such drift costs setup (+1.9 ps at 15 ps, table above), and a
+miss left after the last routing cannot be mended without routing every
+net again. The default stays at two rounds, whose second round repairs
+the drift of the first.
 
 8 Scan
 ======

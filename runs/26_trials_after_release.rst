@@ -73,4 +73,70 @@ after the first pass, against 14,351 when every net is routed again.
 2 One round of repair and routing
 =================================
 
-(to follow)
+The question: does A0 sign off with one round of repair and routing after
+the detailed route (``ROUTE_ROUNDS=1``), which saves one routing of every
+net? The trial ran ``make gds ROUTE_ROUNDS=1 NUM_THREADS=12`` at commit
+6838ebd in another copy of Run 25's build folder, and then ``make signoff
+ROUTE_ROUNDS=1 NUM_THREADS=12 SIGNOFF_FLAGS=--record`` in the same folder.
+The content stamps kept Run 25's stages up to the detailed route, so the
+route ECO started from Run 25's detailed route database, with its FF hold
+margin of 12 ps (``ONE_ROUND_HOLD_MARGIN_PS``, specification, section
+7.9), a setup margin of 20 ps and the slew target of 288 ps.
+
+.. code-block:: text
+
+   before FF hold repair (func.sdc): hold -13.1 ps, 17 endpoints
+   after FF hold repair (func.sdc): hold 12.0 ps, 0 endpoints
+   before FF hold repair (shift.sdc): hold -3.1 ps, 11 endpoints
+   after FF hold repair (shift.sdc): hold 12.0 ps, 0 endpoints
+   nets over 288 ps: 17, drivers to a stronger or SLVT master: 6, buffers for far loads: 11
+   after setup repair: setup 17.8 ps at SS, hold 22.7 ps at SS
+   cells new, resized and moved by the repairs: 166, 22, 0
+   route_detail_incremental: wires of 60338 nets destroyed
+   detailed routing: 0 violations left      (router 64 minutes)
+   swapped cells: 54, swaps undone for hold: 0
+
+The route ECO took 78 minutes, from 04:57 to the GDS at 06:14. With Run
+25's times for the stages before it (99 minutes to the end of the detailed
+route, section 1 of that record), A0 would reach its GDS about 2 hours 59
+minutes after the start, against 4 hours 9 minutes with two rounds.
+
+A0's full sign-off run, at 3 cores beside the B0 ECO, printed:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+     hold/func/FF  -0.004055 ns (at least 0), s_way_page[24]_reg/QN to
+                   u_address_translator.u_way0.u_mem/wd_in[30]; 2 of 24729 endpoints miss,
+                   by 0.006742 ns in all
+     hold/shift/FF the same two endpoints
+   SIGNOFF FAIL request_decoder (not signed off): 28 passed; failed: slack
+
+Every other check passed. Setup read +18.3 ps at SS, +27.8 ps at TT and
++33.8 ps at FF (``axil_rst_n`` sample), the worst slew 0.289 ns, drop
+2.41%, power 99.38 mW. The worse of the two endpoints is a write-data pin of
+the address translator's way-0 macro. The flow's session had left every
+endpoint at +12.0 ps or more, so routing every net again moved this one by
+at least 16.1 ps, against the
+10.6 ps that Run 25 measured on other endpoints. A margin of 15 ps or more
+would cover this drift, but on the same database it cost setup down to
++1.9 ps in the flow's reading (specification, section 7.9), and a miss
+after the last routing can only be mended by another routing of every
+net, since incremental routing stops (section 1). The default therefore
+stays at two rounds, and the one-round setting stays in the Makefile with
+this result.
+
+``make targets``, ``make scan-shift`` and ``make four-state`` passed on this
+A0 database: SLVT share 8.7%, insertion delay 341.5 ps (``core_clk``) and
+366.3 ps (``axil_clk``), skew 52.6 ps and 68.1 ps, and 160.3 ps of
+port-path slack on the media inputs, the least against 140 ps.
+
+A process error in this trial: the command that was to start ``make
+signoff`` once the GDS was written was started twice, so two ``make
+signoff`` commands began in the same build folder at 06:15. The second
+stopped at once: its B0 repair failed beside the first one's, and its A0
+sign-off run refused to start ("another run is using
+.../signoff/request_decoder; give another --out"). The figures above are
+the first run's. Its B0 ECO went on; its first steps wrote files that the
+second command's failed steps also wrote, from the same inputs.
+

@@ -44,4 +44,6 @@ count of judged markers of its ``drc`` check.
    23   f06729f   sign-off         +13.8    0.0      0       0          0      9,660      23_reroute
    24   6324fa1   sign-off         +17.6    0.0      7       0          0      9,634      24_clean_run
    25   4e8f89d   sign-off         +17.8    0.0      0       0          0      9,638      25_clean_run
+   26   e150d8c   B0 route         \-       \-       \-      \-         \-     \-         26_trials_after_release
+   26   6838ebd   sign-off         +18.3    0.0      2       0          0      9,643      26_trials_after_release
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

@@ -168,7 +168,7 @@ Other targets:
 | `make clock-tree`, `global-route`, `detail-route`, `final`, `gds` | the later stages, each from the one before |
 | `make route-repair` | slew, setup and hold repair on the extracted routes in sessions of one corner each, the changes applied to the routed database as a netlist diff with incremental global routing of the touched nets, then detailed routing of every net again in a new session (`REPAIR_REROUTE = all`), and LVT-to-SLVT swaps on the paths below the setup margin on its own extraction |
 | `make route-eco` | one more round on the extraction of the routed database: slew, setup and hold repair, buffers and SLVT drivers for nets that stay over the slew limit, detailed routing of every net again on its guides (`ECO_REROUTE = all`), and the LVT-to-SLVT swap step; the final stage starts from it |
-| `make signoff` | every stage from a clean checkout to the A0 GDS, then the full `signoff run` of A0 on `SIGNOFF_BESIDE_CORES` cores beside the B0 ECO to its GDS, the full `signoff run` of B0, the pin order tables and the own checks; `ROUTE_ROUNDS=1` leaves out the route repair and runs the route ECO on the detailed route (not yet run through sign-off) |
+| `make signoff` | every stage from a clean checkout to the A0 GDS, then the full `signoff run` of A0 on `SIGNOFF_BESIDE_CORES` cores beside the B0 ECO to its GDS, the full `signoff run` of B0, the pin order tables and the own checks; `ROUTE_ROUNDS=1` leaves out the route repair and runs the route ECO on the detailed route (Run 26: hold -4.1 ps at FF, so not signed off) |
 | `make b0` | the B0 ECO from the A0 final database, to its GDS (Integration Notes, section 8) |
 | `make b0-budgets`, `b0-floorplan` | B0's port budgets as the timer holds them in both modes, and the floorplan and pin check on the B0 database |
 | `make b0-scan-shift`, `b0-four-state` | the scan shift and the four-state reset run on the B0 database |
@@ -197,8 +197,11 @@ copy of the database and requires the check to fail on it.
   router time each at 12 threads on this machine, are most of it; the same
   detailed routing took 61 minutes on Run 24's machine and 73 on Run 25's.
   `make signoff ROUTE_ROUNDS=1` leaves out the route repair and saves one
-  of them; its hold margin comes from Run 25's measured drift
-  (specification, section 7.9), and it has not yet been routed and judged.
+  of them (A0's GDS at about 3 hours). In Run 26, on Run 25's detailed
+  route, it read hold -4.1 ps at FF on two endpoints (an SRAM write-data
+  pin the worst), so A0 did not sign off, and the default stays at two
+  rounds (record "Run 26: trials of the B0 and one-round routing settings",
+  section 2; specification, section 7.9).
 - **Incremental detailed routing cannot finish on this block**, so the
   route repair, the route ECO and B0 each route every net again, although
   B0's plan asks for the touched nets alone. In Run 26 B0 was routed with
