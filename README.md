@@ -120,8 +120,11 @@ was started after the hand-off had ended, on the same B0 database (record
 databases, and `make handoff-bad` rejected every planted fault on each.
 Nothing stands in `signoff/pending`. The commits after 4e8f89d change the
 records and documents, add the `ROUTE_ROUNDS` setting, whose default keeps
-every stage's inputs and settings as Run 25 hashed them, and mend the
-planting of the SPEF fault in `make handoff-bad`.
+every stage's inputs and settings as Run 25 hashed them, mend the
+planting of the SPEF fault in `make handoff-bad`, and add the scan shift
+and the four-state reset run on the B0 database to `make signoff`'s own
+checks (`b0-scan-shift`, `b0-four-state`), which passed on Run 25's B0
+database when run by themselves.
 
 Closed: A0 and B0 signed off from one `make signoff` from an empty build
 folder, the own checks of both revisions, the hand-off views of both
