@@ -131,12 +131,36 @@ A0 database: SLVT share 8.7%, insertion delay 341.5 ps (``core_clk``) and
 366.3 ps (``axil_clk``), skew 52.6 ps and 68.1 ps, and 160.3 ps of
 port-path slack on the media inputs, the least against 140 ps.
 
+The B0 ECO ran on this A0 database beside A0's sign-off run, with its
+default settings (every net routed again), from 06:15 to its GDS at 07:40;
+its repair read hold -4.1 ps at FF on the two endpoints above and took them
+to +10.3 ps. B0's full sign-off run then printed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed   (0 changes to clock_tree, logic, outline, pins, pin_order)
+   PASS  slack        36 of 36 items passed
+   PASS  goals        7 of 7 items passed   (eco_disturbed_pct 0.8396, at most 2)
+   SIGNOFF PASS request_decoder_b0: 30 passed; not applicable: antenna, levels, faults, record
+
+with 248 instances added, 82 resized, 185 moved and 0 removed, setup
++17.5 ps at SS, +27.0 ps at TT and +33.1 ps at FF, hold +8.4 ps at FF,
+the worst slew 0.265 ns, drop 2.42% and power 99.97 mW. The own checks of
+``make signoff`` then passed, among them ``b0-scan-shift`` and
+``b0-four-state``, which ran inside ``make signoff`` here for the first
+time. ``make signoff`` ended at 08:02 with "sign-off run exit 2, B0
+sign-off run exit 0, own checks exit 0" (exit 2: see the next paragraph).
+A B0 that signs off on an A0 that does not is no release, and the
+one-round flow's B0 was not handed off.
+
 A process error in this trial: the command that was to start ``make
 signoff`` once the GDS was written was started twice, so two ``make
-signoff`` commands began in the same build folder at 06:15. The second
-stopped at once: its B0 repair failed beside the first one's, and its A0
-sign-off run refused to start ("another run is using
-.../signoff/request_decoder; give another --out"). The figures above are
-the first run's. Its B0 ECO went on; its first steps wrote files that the
-second command's failed steps also wrote, from the same inputs.
-
+signoff`` commands began in the same build folder at 06:15. In one, A0's
+sign-off run ran (the result above) and the B0 ECO failed at once in its
+repair, beside the other's; it then ran its own checks, on A0 at 06:47 to
+06:49, and failed the B0 ones, since the B0 database was being rebuilt. In
+the other, A0's sign-off run refused to start ("another run is using
+.../signoff/request_decoder; give another --out", hence exit 2), and the
+B0 ECO, B0's sign-off run and the own checks went on to the results above.
+The B0 ECO's first steps wrote files that the failed command's steps also
+wrote, from the same inputs.
