@@ -123,10 +123,11 @@ fixed outcome unless the order is stated to be free.
 3 Registers
 ===========
 
-The registers are 32 bits wide on word addresses. An unmapped address reads
-zero and ignores writes. Every response is OKAY. Byte strobes are honoured, and
-a write-one bit acts when its byte's strobe is set. The registers are listed in
-the following table.
+The registers are 32 bits wide on word addresses, and address bits 1:0 are
+ignored. An unmapped address reads zero and ignores writes. Bits outside the
+fields read zero and ignore writes. Every response is OKAY. Byte strobes are
+honoured, and a write-one bit acts when its byte's strobe is set. The registers
+are listed in the following table.
 
 .. table:: Table 5. Register map
 
@@ -151,7 +152,8 @@ the following table.
    0x034    FLITS             RO      flits accepted
    0x040    INDIRECT_SELECT   RW      7:0 index (requester or set), 9:8 way, 12 TARGET
                                       (0 sequence state, 1 cache) (0)
-   0x044    INDIRECT_COMMAND  WO      any write starts a read of the selected entry
+   0x044    INDIRECT_COMMAND  WO      any write, whatever its byte strobes, starts a read of
+                                      the selected entry
    0x048    INDIRECT_LOW      RO      bits 31:0 of the entry last read
    0x04C    INDIRECT_HIGH     RO      bits 63:32 of the entry last read
    =======  ================  ======  =======================================================

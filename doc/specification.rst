@@ -414,19 +414,22 @@ affected.
 ===========
 
 The AXI4-Lite registers are listed in the Interface, section 3, with their
-fields and reset values. The rules that follow bind their effect on traffic.
+fields and reset values. The rules that follow bind their effect on traffic. A
+write is performed at the ``axil_clk`` edge at which ``axil_bvalid`` rises.
 
 The counters are 32 bits, wrap, and are cleared by a core reset and by
-CLEAR_COUNTERS. ENABLE low holds ``ingress_ready`` low. STATUS.IDLE is high when
-no descriptor is queued or in stages L to T and every queue is empty.
+CLEAR_COUNTERS. Writing ENABLE low holds ``ingress_ready`` low from the
+``clk`` edge after the write is performed, so no flit is taken after the write
+response. STATUS.IDLE is high when no descriptor is queued or in stages L to T
+and every queue is empty.
 
 An indirect read takes one cycle of the selected macro's read port between
 descriptors, and STATUS.INDIRECT_BUSY is high until INDIRECT_LOW and
 INDIRECT_HIGH hold the entry. The entry is read as stored, so it can lack an
 update made in the last two cycles.
 
-A write to INTERLEAVE takes effect for descriptors that enter stage S from the
-fourth ``clk`` cycle after the write response. Software changes it only while
+A write to INTERLEAVE takes effect for every descriptor that enters stage S
+after the edge at which the write is performed. Software changes it only while
 STATUS.IDLE is high, because requests on either side of the change can reach
 their ports in either order.
 
