@@ -111,7 +111,11 @@ fixed outcome unless the order is stated to be free.
    requests to one page while a miss waits         they wait behind it and hit after the fill
    a fill and a lookup of the same set             the fill is written first, the lookup repeats
    a fill for a page that nobody waits for         discarded and counted in STRAY_FILLS
-   INVALIDATE while a miss waits                   the sweep starts after the miss completes
+   INVALIDATE while a miss waits                   the sweep starts at the first edge at which the
+                                                   waiting request may leave stage S after its fill.
+                                                   A request with a good fill keeps it only if it
+                                                   leaves S at that edge, and otherwise misses again
+                                                   after the sweep
    indirect read and traffic                       the entry as stored; it can lack the last two updates
    NACKs and media beats                           order between the two ports is free
    beats on different media ports                  order between ports is free

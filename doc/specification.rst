@@ -235,18 +235,22 @@ before a core reset, or one that nobody asked for) is discarded and counted.
 
 A completing fill without the fault bit is written into the set's victim way,
 which is the lowest invalid way, else the way named by the set's round-robin
-pointer. The pointer advances after each fill written into its set. The waiting
-request then continues with the filled media page, and L and C repeat their
-lookups before the pipeline moves. A completing fill with the fault bit writes
-nothing, and the request is NACKed with reason fault. Its expected value has
-already advanced, since a replay would fault again.
+pointer. The pointer advances after each fill written into its set, and the
+sweep that follows INVALIDATE or a core reset returns every set's pointer to
+way 0. The waiting request then continues with the filled media page, and L
+and C repeat their lookups before the pipeline moves. A completing fill with
+the fault bit writes nothing, and the request is NACKed with reason fault. Its
+expected value has already advanced, since a replay would fault again.
 
-Setting CONTROL.INVALIDATE clears every entry in a 256-cycle sweep, during
-which stages L, C and S hold. The sweep waits while a miss waits, and no new
-miss is sent while it is pending. STATUS.SWEEP is high from the request to the
-end of the sweep, and a request made during a sweep is served by that sweep. A
-request held in S when the sweep starts loses its translation and misses
-again. Translation is then repeated by misses.
+Setting CONTROL.INVALIDATE clears every cache entry to zero in a 256-cycle
+sweep, during which stages L, C and S hold. The sweep waits while a miss waits
+(Interface, Table 4). From the write response on, no new miss is sent until the
+sweep has ended, but a miss decided before the response can still appear on
+the miss port. STATUS.SWEEP is high from the request to the end of the sweep,
+and a request made during a sweep is served by that sweep. A request held in S
+when the sweep starts loses its translation and misses again. One whose fill
+carried the fault bit keeps the fault and is NACKed. Translation is then
+repeated by misses.
 
 2.7 Splitting and issue
 -----------------------
@@ -382,10 +386,12 @@ held in reset, so ``ingress_ready``, ``fill_ready``, ``completion_valid``,
 *m* + 2. The logic behind the ports is in reset from edge *k* + 2 to edge
 *m* + 1, so the ports close before the logic is reset and open only after it
 has left reset. No transfer completes at edges
-*k* + 1 to *m* + 2 on any core port.
+*k* + 1 to *m* + 2 on any core port. ``fill_ready`` rises at edge *m* + 2, so
+the first fill can be taken at edge *m* + 3.
 
 After the reset, the sequence and tag macros are cleared in a 256-cycle sweep
-with ``ingress_ready`` low. A core reset therefore has the following effects:
+with ``ingress_ready`` low. STATUS.SWEEP is high from edge *k* + 2 to the end
+of this sweep. A core reset therefore has the following effects:
 
 * Every request in flight is lost without a NACK, including a flit or fill
   taken at edge *k*. Beats still queued for a media port are discarded, so a
