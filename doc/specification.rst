@@ -300,6 +300,9 @@ following table gives.
    127:0      data         data beat: two payload slots, the earlier in bits 63:0
    =========  ===========  ====================================================
 
+The atomic_op field of a command beat is the header's atomic_op, for every
+opcode.
+
 A write piece of *n* lines carries 4 x *n* data beats, beat *b* holding payload
 slots 2 *b* and 2 *b* + 1 of the piece. An atomic carries one data beat with the
 operand in bits 63:0 and the compare value in bits 127:64.
