@@ -111,7 +111,11 @@ fixed outcome unless the order is stated to be free.
    requests to one page while a miss waits         they wait behind it and hit after the fill
    a fill and a lookup of the same set             the fill is written first, the lookup repeats
    a fill for a page that nobody waits for         discarded and counted in STRAY_FILLS
-   INVALIDATE while a miss waits                   the sweep starts after the miss completes
+   INVALIDATE while a miss waits                   the sweep starts at the first edge at which the
+                                                   waiting request may leave stage S after its fill.
+                                                   A request with a good fill keeps it only if it
+                                                   leaves S at that edge, and otherwise misses again
+                                                   after the sweep
    indirect read and traffic                       the entry as stored; it can lack the last two updates
    NACKs and media beats                           order between the two ports is free
    beats on different media ports                  order between ports is free
@@ -123,10 +127,11 @@ fixed outcome unless the order is stated to be free.
 3 Registers
 ===========
 
-The registers are 32 bits wide on word addresses. An unmapped address reads
-zero and ignores writes. Every response is OKAY. Byte strobes are honoured, and
-a write-one bit acts when its byte's strobe is set. The registers are listed in
-the following table.
+The registers are 32 bits wide on word addresses, and address bits 1:0 are
+ignored. An unmapped address reads zero and ignores writes. Bits outside the
+fields read zero and ignore writes. Every response is OKAY. Byte strobes are
+honoured, and a write-one bit acts when its byte's strobe is set. The registers
+are listed in the following table.
 
 .. table:: Table 5. Register map
 
@@ -151,7 +156,8 @@ the following table.
    0x034    FLITS             RO      flits accepted
    0x040    INDIRECT_SELECT   RW      7:0 index (requester or set), 9:8 way, 12 TARGET
                                       (0 sequence state, 1 cache) (0)
-   0x044    INDIRECT_COMMAND  WO      any write starts a read of the selected entry
+   0x044    INDIRECT_COMMAND  WO      any write, whatever its byte strobes, starts a read of
+                                      the selected entry
    0x048    INDIRECT_LOW      RO      bits 31:0 of the entry last read
    0x04C    INDIRECT_HIGH     RO      bits 63:32 of the entry last read
    =======  ================  ======  =======================================================
