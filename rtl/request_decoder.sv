@@ -8,7 +8,7 @@
 module request_decoder
   import request_decoder_pkg::*;
 #(
-  parameter int MEDIA_QUEUE_DEPTH = 12
+  parameter int MEDIA_QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
