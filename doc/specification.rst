@@ -18,9 +18,9 @@ controllers. Requests that cannot be executed return to the requester as NACKs
 on the completion port. Configuration and counters sit behind an AXI4-Lite
 slave.
 
-The block is implemented flat in ASAP7 as about 46,000 cells after
-synthesis, 61,000 once the clock tree and the timing repairs are in, and 10
-SRAM macros. It runs at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C).
+The block is implemented flat in ASAP7 as about 43,000 cells after
+synthesis and 10 SRAM macros. It runs at 1.06 GHz (943 ps) at the SS corner
+(0.63 V, 100 C).
 
 The RTL of A0 is frozen at commit 69aeb03. A later change to it needs a reason
 from a report, a review or a failing test, and is recorded with that reason.
@@ -443,13 +443,22 @@ the core area. The core height is a multiple of 2.16 um, which is both eight
 rows and 45 M4 tracks, so that a macro flush with either core edge keeps its
 pins on track.
 
-The frozen design brings about 7,650 um2 of cells to the floorplan, and the
-macros of Table 7 take 8,989 um2, so the core needs about
-16,640 / 0.54 = 30,810 um2. At 1.6:1 that is a core height of 138.0 um, which
-rounds up to 138.24 um (64 steps). The die is then 228.096 x 142.560 um, or
-32,517 um2, and the core of 223.776 x 138.240 um starts at 53.8%. The die
-area must lie between 32,130 and 32,710 um2, which the next step down
-(140.40 um of die height) and up (144.72 um) both miss.
+At a media queue depth of 8 the design brings 6,703 um2 of cells to the
+floorplan, and the macros of Table 7 take 8,989 um2 (floorplan stage at commit
+2f6103c), so the core needs 15,692 / 0.54 = 29,059 um2. At 1.6:1 that is a
+core height of 134.0 um, and the nearest step, 133.92 um (62 steps), gives a
+die of 221.184 x 138.240 um, or 30,577 um2, whose core of 216.864 x 133.920 um
+starts at 54.0%. This core takes 136 um2 more cells, about 870 of the mean
+size, before it passes 54.5%, which leaves room for small changes of the logic.
+The steps above (136.08 um, 52.3%) and below (131.76 um, 55.8%) both miss the
+range. The die area must therefore lie between 30,320 and 30,870 um2, the areas
+at 1.6:1 for 54.5% and 53.5% of 15,692 um2.
+
+That core leaves 7.92 um between the payload and cache macros of a column,
+less than the 12 um routing gap of section 5.2. The floorplan therefore holds
+the core at the height of a macro column with its gap, 138.24 um, and builds a
+die of 228.096 x 142.560 um (32,517 um2), which starts at 50.7%, below the
+range.
 
 The macros and their places are given in the following table. Positions in this
 section are given as x from the west edge of the core, in um.
