@@ -446,19 +446,16 @@ pins on track.
 At a media queue depth of 8 the design brings 6,703 um2 of cells to the
 floorplan, and the macros of Table 7 take 8,989 um2 (floorplan stage at commit
 2f6103c), so the core needs 15,692 / 0.54 = 29,059 um2. At 1.6:1 that is a
-core height of 134.0 um, and the nearest step, 133.92 um (62 steps), gives a
-die of 221.184 x 138.240 um, or 30,577 um2, whose core of 216.864 x 133.920 um
-starts at 54.0%. This core takes 136 um2 more cells, about 870 of the mean
-size, before it passes 54.5%, which leaves room for small changes of the logic.
-The steps above (136.08 um, 52.3%) and below (131.76 um, 55.8%) both miss the
-range. The die area must therefore lie between 30,320 and 30,870 um2, the areas
-at 1.6:1 for 54.5% and 53.5% of 15,692 um2.
+core height of 134.0 um. The floorplan takes the nearest step, 133.92 um
+(62 steps), and builds a die of 221.184 x 138.240 um, or 30,577 um2, whose core
+of 216.864 x 133.920 um starts at 54.0%. This core takes 136 um2 more cells,
+about 870 of the mean size, before it passes 54.5%, which leaves room for small
+changes of the logic. The steps above (136.08 um, 52.3%) and below (131.76 um,
+55.8%) both miss the range. The die area must therefore lie between 30,320 and
+30,870 um2, the areas at 1.6:1 for 54.5% and 53.5% of 15,692 um2.
 
-That core leaves 7.92 um between the payload and cache macros of a column,
-less than the 12 um routing gap of section 5.2. The floorplan therefore holds
-the core at the height of a macro column with its gap, 138.24 um, and builds a
-die of 228.096 x 142.560 um (32,517 um2), which starts at 50.7%, below the
-range.
+The floorplan raises the core above the nearest step only where the routing gap
+of section 5.2 would fall below 7.5 um, which does not happen at this size.
 
 The macros and their places are given in the following table. Positions in this
 section are given as x from the west edge of the core, in um.
@@ -479,9 +476,13 @@ section are given as x from the west edge of the core, in um.
 The eight large macros form one band across the middle of the core, from x 66
 to x 161. Each of its four columns holds a payload macro at the south edge and a
 cache macro at the north edge, so a column spans the full height of the core.
-The 12.24 um between the two macros of a column carries a placement blockage
-and is left to routing. With the outline above, this gap is what remains of
-the core height after the payload and cache macros (84 + 42 um).
+The 7.92 um between the two macros of a column carries a placement blockage
+and is left to routing. This gap is what remains of the core height of section
+5.1 after the payload and cache macros (84 + 42 um), and the floorplan keeps
+it at 7.5 um or more. In a trial of this outline through global routing, on
+the netlist of commit 2f6103c, the gaps were routed without overflow, with M4
+in the gaps at 62% of its derated capacity and 841 of their 1,638 gcells above
+80%. Only that 7.92 um gap has been routed, and only globally.
 
 Every pin of an ASAP7 fakeram lies on its west edge in M4. A macro is therefore
 mirrored about its vertical axis when its logic lies to the east, and it is
@@ -517,7 +518,7 @@ of the data flow.
    miss and fill registers     beside the band, at       within 250 um of both their A0 pins (north edge)
                                mid-height                and their B0 pins (south edge)
    splitter, stage T, drain    x 161 to 190              between the band and the media queues
-   media queues                x 190 to 224              beside their pins, port 0 to the north
+   media queues                x 190 to 217              beside their pins, port 0 to the north
    ==========================  ========================  ===============================================
 
 5.4 Pins
@@ -548,7 +549,7 @@ M5 and M7 across the macros.
    ==========================  ===========================================================  ====
 
 In B0 the miss and fill pins move to the east half of the south edge, in front
-of the east region (x 161 to 224) and clear of the band. They keep their A0
+of the east region (x 161 to 217) and clear of the band. They keep their A0
 order from west to east. No other pin moves.
 
 5.5 Layers and power grid

@@ -71,9 +71,9 @@ set detail      [format "%.1f%% of the core, sized for %.0f%%" [expr {100 * $uti
 # target here. check_targets holds the floorplan's own figure to 53.5 to 54.5%.
 set sized       [expr {$utilization >= $target - 0.005 && $utilization <= $target + 0.04}]
 
-# A core no higher than a macro column with its 12 um gap, to the next
-# 2.16 um, can hold less than the target.
-set column_height [expr {(84.0 + 12.0 + 42.0 + 2.16) * $dbu}]
+# A core no higher than a macro column with a 7.5 um routing gap, to the
+# next 2.16 um, can hold less than the target.
+set column_height [expr {(84.0 + 7.5 + 42.0 + 2.16) * $dbu}]
 if {!$sized && $utilization < $target && [$core dy] <= $column_height} {
   set sized  1
   append detail ", lower because the core is only as high as a macro column"
@@ -123,8 +123,10 @@ foreach inst $tags {
 result macro_band_edges [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? [join $misplaced ", "] : "payload macros on the south edge, tag macros on the north edge"}]
 
-# Each payload macro has a tag macro in its column, 12 um or more above it,
-# and the column's pins face a neighbour's across a 12 um channel.
+# Each payload macro has a tag macro in its column, 7.5 um or more above it.
+# The gap is what remains of the core after the two macros, and 7.92 um
+# routed globally without overflow in a trial at media queue depth 8. The
+# column's pins face a neighbour's across a 12 um channel.
 set column_faults {}
 foreach inst $payload {
   set box    [$inst getBBox]
@@ -137,7 +139,7 @@ foreach inst $payload {
     continue
   }
   set gap [um [expr {[[$column getBBox] yMin] - [$box yMax]}]]
-  if {$gap < 12.0} { lappend column_faults "[$inst getName] gap [format %.2f $gap] um" }
+  if {$gap < 7.5} { lappend column_faults "[$inst getName] gap [format %.2f $gap] um, below 7.5 um" }
 
   set facing ""
   foreach other $payload {
@@ -154,7 +156,7 @@ foreach inst $payload {
   if {$facing eq ""} { lappend column_faults "[$inst getName] faces no macro across a 12 um channel" }
 }
 result macro_columns [expr {[llength $column_faults] == 0}] \
-  [expr {[llength $column_faults] ? [join $column_faults ", "] : "four columns, 12 um gaps or more, pins facing 12 um channels"}]
+  [expr {[llength $column_faults] ? [join $column_faults ", "] : "four columns, gaps of 7.5 um or more, pins facing 12 um channels"}]
 
 set sequence_faults {}
 foreach inst $sequence {
@@ -188,7 +190,7 @@ foreach inst $payload {
   set covered 0
   foreach blockage $hard {
     if {[$blockage xMin] <= [$box xMin] && [$blockage xMax] >= [$box xMax] &&
-        [$blockage yMin] <= [$box yMax] && [$blockage yMax] >= [$box yMax] + 12 * $dbu} { set covered 1 }
+        [$blockage yMin] <= [$box yMax] && [$blockage yMax] >= [$box yMax] + 7.5 * $dbu} { set covered 1 }
   }
   if {!$covered} { lappend gap_faults "gap above [$inst getName] has no placement blockage" }
 }
