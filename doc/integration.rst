@@ -240,10 +240,11 @@ adds to the block's share and must fit in the rest of the chip's budget.
 The block takes VDD and VSS from the chip's flip-chip bump array above it. It
 assumes a square array at a 40 um pitch with VDD and VSS alternating along every
 row and column, and a 16 um pad on each bump joined through V9 to every M9
-strap of its own net wholly below it. The sites and the straps that they land on are given in
-the Specification, Table 11. Each copy of the block has 12 sites of each net.
+strap of its own net within the pad's width. The sites and the straps that they
+land on are given in the Specification, Table 11. Each copy of the block has 12
+sites of each net.
 
-The chip places each copy so that a VDD site falls at (7.76 um, 11.28 um) from
+The chip places each copy so that a VDD site falls at (7.76 um, 9.12 um) from
 the copy's south-west corner. The pattern repeats every 80 um, so copies are
 offset from each other by multiples of 40 um in x and in y whose sum is a
 multiple of 80 um. Copies 240 um apart along a row and 160 um apart along a

@@ -711,8 +711,8 @@ against a limit of 1,225.
 
 The static drop target is 3% of the supply on each rail at SS, or 19 mV at
 0.63 V. The SRAM models are typical-only, so each macro is assumed to draw
-4 mW at SS. The ten macros alone then draw 40 mW, about 1.3 W/mm2 over the
-0.031 mm2 core.
+4 mW at SS. The ten macros alone then draw 40 mW, about 1.4 W/mm2 over the
+0.029 mm2 core.
 
 The drop is judged with the supplies fed at the chip's bump sites over the
 block, because a grid fed at every M9 strap shows almost no drop and says
@@ -721,34 +721,37 @@ drop, and the drop in the chip's own supply path to the sites adds to it.
 
 The block assumes a square array of supply bumps at a 40 um pitch, in which VDD
 and VSS alternate along every row and every column. Each bump has a 16 um pad,
-joined through V9 to every M9 strap of its own net that lies wholly under it:
-two at the westmost column and three at the others. The westmost column stands
-between the first VSS and VDD straps, and the four rows are centred on the
-block. Each net therefore has 12 sites, which are given in the following table
-in um from the block's south-west corner. The strap positions are those of the
-straps' centre lines.
+joined through V9 to every M9 strap of its own net that lies within the pad's
+width: two at the westmost column and three at the others. The westmost column
+stands between the first VSS and VDD straps, and the four rows are centred on
+the block. The pads of the south and north rows overhang the ends of their
+straps by 1.0 um, over the core margin. Each net therefore has 12 sites, which
+are given in the following table in um from the block's south-west corner. The
+strap positions are those of the straps' centre lines.
 
 .. table:: Table 11. Supply bump sites
 
    ============  ======================  ======================  ==============  ==============
    Pad column x  VDD straps x            VSS straps x            VDD pads at y   VSS pads at y
    ============  ======================  ======================  ==============  ==============
-   7.76          9.01, 14.01             6.51, 11.51             11.28, 91.28    51.28, 131.28
-   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     51.28, 131.28   11.28, 91.28
-   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     11.28, 91.28    51.28, 131.28
-   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  51.28, 131.28   11.28, 91.28
-   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  11.28, 91.28    51.28, 131.28
-   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  51.28, 131.28   11.28, 91.28
+   7.76          9.01, 14.01             6.51, 11.51             9.12, 89.12     49.12, 129.12
+   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     49.12, 129.12   9.12, 89.12
+   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     9.12, 89.12     49.12, 129.12
+   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  49.12, 129.12   9.12, 89.12
+   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  9.12, 89.12     49.12, 129.12
+   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  49.12, 129.12   9.12, 89.12
    ============  ======================  ======================  ==============  ==============
 
 No point inside the array is more than 40 um from a bump of either rail. The
-block's corners lie farther out, up to 55 um from the nearest VDD bump at the
+block's corners lie farther out, up to 51 um from the nearest VDD bump at the
 south-east corner and from the nearest VSS bump at the north-east corner.
 
 M9 is thin (about 0.4 ohm a square), so the width of a pad matters. The
 sign-off configuration feeds each pad at five points on each of its straps,
-3.2 um apart over the pad's length, as written by ``scripts/bump_sources.tcl``
-from the power grid.
+3.2 um apart over the pad's length and all on the strap, as written by
+``scripts/bump_sources.tcl`` from the power grid. Sign-off's ``ir`` check has
+not yet been run with these sites, whose rows lie 2.16 um south of those of the
+runs below.
 
 On the routed database of Run 07, with straps of 1.6 um at a 10 um pitch on M8
 and M9, one M7 pair every 20 um, M5 straps at a 2.7 um pitch over the macros

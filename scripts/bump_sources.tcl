@@ -81,9 +81,14 @@ for {set row 0} {$row < $row_count} {incr row} {
 # Feed points
 # ============================================================================
 
-# Each pad feeds every strap of its own net that lies wholly under it, at
-# points spread evenly over the pad's length. M9 is thin, so a single point
-# for each bump would add a drop that the pad itself does not cause.
+# Each pad feeds every strap of its own net that lies within its width and
+# under all of its points, which are spread evenly over the pad's length. M9
+# is thin, so a single point for each bump would add a drop that the pad
+# itself does not cause. The end of a pad in the south or north row may
+# overhang its straps' ends, since the core margin holds no M9; its outer
+# points lie 1.6 um inside the pad.
+set point_step  [expr {$pad_size / $pad_points}]
+set point_reach [expr {($pad_points - 1) / 2.0 * $point_step}]
 set points(VDD) {}
 set points(VSS) {}
 set sites {}
@@ -101,12 +106,12 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
       if {$x_min < $x - $pad_size / 2.0 || $x_max > $x + $pad_size / 2.0} {
         continue
       }
-      if {$y_min > $y - $pad_size / 2.0 || $y_max < $y + $pad_size / 2.0} {
+      if {$y_min > $y - $point_reach || $y_max < $y + $point_reach} {
         continue
       }
       set strap_x [expr {($x_min + $x_max) / 2.0}]
       for {set point 0} {$point < $pad_points} {incr point} {
-        set point_y [expr {$y + ($point - ($pad_points - 1) / 2.0) * $pad_size / $pad_points}]
+        set point_y [expr {$y + ($point - ($pad_points - 1) / 2.0) * $point_step}]
         lappend points($net_name) [list $strap_x $point_y]
       }
       incr found

@@ -110,373 +110,373 @@ reason = "no register of the map holds a writable bit there, and an unmapped bit
 #
 # Bump array 40 um square, VDD and VSS alternating, 16 um pads.
 # Sites (net, x, y in um, straps under the pad):
-#   VDD    7.760   11.280  2
-#   VSS    7.760   51.280  2
-#   VDD    7.760   91.280  2
-#   VSS    7.760  131.280  2
-#   VSS   47.760   11.280  3
-#   VDD   47.760   51.280  3
-#   VSS   47.760   91.280  3
-#   VDD   47.760  131.280  3
-#   VDD   87.760   11.280  3
-#   VSS   87.760   51.280  3
-#   VDD   87.760   91.280  3
-#   VSS   87.760  131.280  3
-#   VSS  127.760   11.280  3
-#   VDD  127.760   51.280  3
-#   VSS  127.760   91.280  3
-#   VDD  127.760  131.280  3
-#   VDD  167.760   11.280  3
-#   VSS  167.760   51.280  3
-#   VDD  167.760   91.280  3
-#   VSS  167.760  131.280  3
-#   VSS  207.760   11.280  3
-#   VDD  207.760   51.280  3
-#   VSS  207.760   91.280  3
-#   VDD  207.760  131.280  3
+#   VDD    7.760    9.120  2
+#   VSS    7.760   49.120  2
+#   VDD    7.760   89.120  2
+#   VSS    7.760  129.120  2
+#   VSS   47.760    9.120  3
+#   VDD   47.760   49.120  3
+#   VSS   47.760   89.120  3
+#   VDD   47.760  129.120  3
+#   VDD   87.760    9.120  3
+#   VSS   87.760   49.120  3
+#   VDD   87.760   89.120  3
+#   VSS   87.760  129.120  3
+#   VSS  127.760    9.120  3
+#   VDD  127.760   49.120  3
+#   VSS  127.760   89.120  3
+#   VDD  127.760  129.120  3
+#   VDD  167.760    9.120  3
+#   VSS  167.760   49.120  3
+#   VDD  167.760   89.120  3
+#   VSS  167.760  129.120  3
+#   VSS  207.760    9.120  3
+#   VDD  207.760   49.120  3
+#   VSS  207.760   89.120  3
+#   VDD  207.760  129.120  3
 
 [power]
 sources.VDD = [
-  ["M9",   14.010,    4.880],
-  ["M9",   14.010,    8.080],
-  ["M9",   14.010,   11.280],
-  ["M9",   14.010,   14.480],
-  ["M9",   14.010,   17.680],
-  ["M9",    9.010,    4.880],
-  ["M9",    9.010,    8.080],
-  ["M9",    9.010,   11.280],
-  ["M9",    9.010,   14.480],
-  ["M9",    9.010,   17.680],
-  ["M9",   14.010,   84.880],
-  ["M9",   14.010,   88.080],
-  ["M9",   14.010,   91.280],
-  ["M9",   14.010,   94.480],
-  ["M9",   14.010,   97.680],
-  ["M9",    9.010,   84.880],
-  ["M9",    9.010,   88.080],
-  ["M9",    9.010,   91.280],
-  ["M9",    9.010,   94.480],
-  ["M9",    9.010,   97.680],
-  ["M9",   54.010,   44.880],
-  ["M9",   54.010,   48.080],
-  ["M9",   54.010,   51.280],
-  ["M9",   54.010,   54.480],
-  ["M9",   54.010,   57.680],
-  ["M9",   49.010,   44.880],
-  ["M9",   49.010,   48.080],
-  ["M9",   49.010,   51.280],
-  ["M9",   49.010,   54.480],
-  ["M9",   49.010,   57.680],
-  ["M9",   44.010,   44.880],
-  ["M9",   44.010,   48.080],
-  ["M9",   44.010,   51.280],
-  ["M9",   44.010,   54.480],
-  ["M9",   44.010,   57.680],
-  ["M9",   54.010,  124.880],
-  ["M9",   54.010,  128.080],
-  ["M9",   54.010,  131.280],
-  ["M9",   54.010,  134.480],
-  ["M9",   54.010,  137.680],
-  ["M9",   49.010,  124.880],
-  ["M9",   49.010,  128.080],
-  ["M9",   49.010,  131.280],
-  ["M9",   49.010,  134.480],
-  ["M9",   49.010,  137.680],
-  ["M9",   44.010,  124.880],
-  ["M9",   44.010,  128.080],
-  ["M9",   44.010,  131.280],
-  ["M9",   44.010,  134.480],
-  ["M9",   44.010,  137.680],
-  ["M9",   94.010,    4.880],
-  ["M9",   94.010,    8.080],
-  ["M9",   94.010,   11.280],
-  ["M9",   94.010,   14.480],
-  ["M9",   94.010,   17.680],
-  ["M9",   89.010,    4.880],
-  ["M9",   89.010,    8.080],
-  ["M9",   89.010,   11.280],
-  ["M9",   89.010,   14.480],
-  ["M9",   89.010,   17.680],
-  ["M9",   84.010,    4.880],
-  ["M9",   84.010,    8.080],
-  ["M9",   84.010,   11.280],
-  ["M9",   84.010,   14.480],
-  ["M9",   84.010,   17.680],
-  ["M9",   94.010,   84.880],
-  ["M9",   94.010,   88.080],
-  ["M9",   94.010,   91.280],
-  ["M9",   94.010,   94.480],
-  ["M9",   94.010,   97.680],
-  ["M9",   89.010,   84.880],
-  ["M9",   89.010,   88.080],
-  ["M9",   89.010,   91.280],
-  ["M9",   89.010,   94.480],
-  ["M9",   89.010,   97.680],
-  ["M9",   84.010,   84.880],
-  ["M9",   84.010,   88.080],
-  ["M9",   84.010,   91.280],
-  ["M9",   84.010,   94.480],
-  ["M9",   84.010,   97.680],
-  ["M9",  134.010,   44.880],
-  ["M9",  134.010,   48.080],
-  ["M9",  134.010,   51.280],
-  ["M9",  134.010,   54.480],
-  ["M9",  134.010,   57.680],
-  ["M9",  129.010,   44.880],
-  ["M9",  129.010,   48.080],
-  ["M9",  129.010,   51.280],
-  ["M9",  129.010,   54.480],
-  ["M9",  129.010,   57.680],
-  ["M9",  124.010,   44.880],
-  ["M9",  124.010,   48.080],
-  ["M9",  124.010,   51.280],
-  ["M9",  124.010,   54.480],
-  ["M9",  124.010,   57.680],
-  ["M9",  134.010,  124.880],
-  ["M9",  134.010,  128.080],
-  ["M9",  134.010,  131.280],
-  ["M9",  134.010,  134.480],
-  ["M9",  134.010,  137.680],
-  ["M9",  129.010,  124.880],
-  ["M9",  129.010,  128.080],
-  ["M9",  129.010,  131.280],
-  ["M9",  129.010,  134.480],
-  ["M9",  129.010,  137.680],
-  ["M9",  124.010,  124.880],
-  ["M9",  124.010,  128.080],
-  ["M9",  124.010,  131.280],
-  ["M9",  124.010,  134.480],
-  ["M9",  124.010,  137.680],
-  ["M9",  174.010,    4.880],
-  ["M9",  174.010,    8.080],
-  ["M9",  174.010,   11.280],
-  ["M9",  174.010,   14.480],
-  ["M9",  174.010,   17.680],
-  ["M9",  169.010,    4.880],
-  ["M9",  169.010,    8.080],
-  ["M9",  169.010,   11.280],
-  ["M9",  169.010,   14.480],
-  ["M9",  169.010,   17.680],
-  ["M9",  164.010,    4.880],
-  ["M9",  164.010,    8.080],
-  ["M9",  164.010,   11.280],
-  ["M9",  164.010,   14.480],
-  ["M9",  164.010,   17.680],
-  ["M9",  174.010,   84.880],
-  ["M9",  174.010,   88.080],
-  ["M9",  174.010,   91.280],
-  ["M9",  174.010,   94.480],
-  ["M9",  174.010,   97.680],
-  ["M9",  169.010,   84.880],
-  ["M9",  169.010,   88.080],
-  ["M9",  169.010,   91.280],
-  ["M9",  169.010,   94.480],
-  ["M9",  169.010,   97.680],
-  ["M9",  164.010,   84.880],
-  ["M9",  164.010,   88.080],
-  ["M9",  164.010,   91.280],
-  ["M9",  164.010,   94.480],
-  ["M9",  164.010,   97.680],
-  ["M9",  214.010,   44.880],
-  ["M9",  214.010,   48.080],
-  ["M9",  214.010,   51.280],
-  ["M9",  214.010,   54.480],
-  ["M9",  214.010,   57.680],
-  ["M9",  209.010,   44.880],
-  ["M9",  209.010,   48.080],
-  ["M9",  209.010,   51.280],
-  ["M9",  209.010,   54.480],
-  ["M9",  209.010,   57.680],
-  ["M9",  204.010,   44.880],
-  ["M9",  204.010,   48.080],
-  ["M9",  204.010,   51.280],
-  ["M9",  204.010,   54.480],
-  ["M9",  204.010,   57.680],
-  ["M9",  214.010,  124.880],
-  ["M9",  214.010,  128.080],
-  ["M9",  214.010,  131.280],
-  ["M9",  214.010,  134.480],
-  ["M9",  214.010,  137.680],
-  ["M9",  209.010,  124.880],
-  ["M9",  209.010,  128.080],
-  ["M9",  209.010,  131.280],
-  ["M9",  209.010,  134.480],
-  ["M9",  209.010,  137.680],
-  ["M9",  204.010,  124.880],
-  ["M9",  204.010,  128.080],
-  ["M9",  204.010,  131.280],
-  ["M9",  204.010,  134.480],
-  ["M9",  204.010,  137.680],
+  ["M9",   14.010,    2.720],
+  ["M9",   14.010,    5.920],
+  ["M9",   14.010,    9.120],
+  ["M9",   14.010,   12.320],
+  ["M9",   14.010,   15.520],
+  ["M9",    9.010,    2.720],
+  ["M9",    9.010,    5.920],
+  ["M9",    9.010,    9.120],
+  ["M9",    9.010,   12.320],
+  ["M9",    9.010,   15.520],
+  ["M9",   14.010,   82.720],
+  ["M9",   14.010,   85.920],
+  ["M9",   14.010,   89.120],
+  ["M9",   14.010,   92.320],
+  ["M9",   14.010,   95.520],
+  ["M9",    9.010,   82.720],
+  ["M9",    9.010,   85.920],
+  ["M9",    9.010,   89.120],
+  ["M9",    9.010,   92.320],
+  ["M9",    9.010,   95.520],
+  ["M9",   54.010,   42.720],
+  ["M9",   54.010,   45.920],
+  ["M9",   54.010,   49.120],
+  ["M9",   54.010,   52.320],
+  ["M9",   54.010,   55.520],
+  ["M9",   49.010,   42.720],
+  ["M9",   49.010,   45.920],
+  ["M9",   49.010,   49.120],
+  ["M9",   49.010,   52.320],
+  ["M9",   49.010,   55.520],
+  ["M9",   44.010,   42.720],
+  ["M9",   44.010,   45.920],
+  ["M9",   44.010,   49.120],
+  ["M9",   44.010,   52.320],
+  ["M9",   44.010,   55.520],
+  ["M9",   54.010,  122.720],
+  ["M9",   54.010,  125.920],
+  ["M9",   54.010,  129.120],
+  ["M9",   54.010,  132.320],
+  ["M9",   54.010,  135.520],
+  ["M9",   49.010,  122.720],
+  ["M9",   49.010,  125.920],
+  ["M9",   49.010,  129.120],
+  ["M9",   49.010,  132.320],
+  ["M9",   49.010,  135.520],
+  ["M9",   44.010,  122.720],
+  ["M9",   44.010,  125.920],
+  ["M9",   44.010,  129.120],
+  ["M9",   44.010,  132.320],
+  ["M9",   44.010,  135.520],
+  ["M9",   94.010,    2.720],
+  ["M9",   94.010,    5.920],
+  ["M9",   94.010,    9.120],
+  ["M9",   94.010,   12.320],
+  ["M9",   94.010,   15.520],
+  ["M9",   89.010,    2.720],
+  ["M9",   89.010,    5.920],
+  ["M9",   89.010,    9.120],
+  ["M9",   89.010,   12.320],
+  ["M9",   89.010,   15.520],
+  ["M9",   84.010,    2.720],
+  ["M9",   84.010,    5.920],
+  ["M9",   84.010,    9.120],
+  ["M9",   84.010,   12.320],
+  ["M9",   84.010,   15.520],
+  ["M9",   94.010,   82.720],
+  ["M9",   94.010,   85.920],
+  ["M9",   94.010,   89.120],
+  ["M9",   94.010,   92.320],
+  ["M9",   94.010,   95.520],
+  ["M9",   89.010,   82.720],
+  ["M9",   89.010,   85.920],
+  ["M9",   89.010,   89.120],
+  ["M9",   89.010,   92.320],
+  ["M9",   89.010,   95.520],
+  ["M9",   84.010,   82.720],
+  ["M9",   84.010,   85.920],
+  ["M9",   84.010,   89.120],
+  ["M9",   84.010,   92.320],
+  ["M9",   84.010,   95.520],
+  ["M9",  134.010,   42.720],
+  ["M9",  134.010,   45.920],
+  ["M9",  134.010,   49.120],
+  ["M9",  134.010,   52.320],
+  ["M9",  134.010,   55.520],
+  ["M9",  129.010,   42.720],
+  ["M9",  129.010,   45.920],
+  ["M9",  129.010,   49.120],
+  ["M9",  129.010,   52.320],
+  ["M9",  129.010,   55.520],
+  ["M9",  124.010,   42.720],
+  ["M9",  124.010,   45.920],
+  ["M9",  124.010,   49.120],
+  ["M9",  124.010,   52.320],
+  ["M9",  124.010,   55.520],
+  ["M9",  134.010,  122.720],
+  ["M9",  134.010,  125.920],
+  ["M9",  134.010,  129.120],
+  ["M9",  134.010,  132.320],
+  ["M9",  134.010,  135.520],
+  ["M9",  129.010,  122.720],
+  ["M9",  129.010,  125.920],
+  ["M9",  129.010,  129.120],
+  ["M9",  129.010,  132.320],
+  ["M9",  129.010,  135.520],
+  ["M9",  124.010,  122.720],
+  ["M9",  124.010,  125.920],
+  ["M9",  124.010,  129.120],
+  ["M9",  124.010,  132.320],
+  ["M9",  124.010,  135.520],
+  ["M9",  174.010,    2.720],
+  ["M9",  174.010,    5.920],
+  ["M9",  174.010,    9.120],
+  ["M9",  174.010,   12.320],
+  ["M9",  174.010,   15.520],
+  ["M9",  169.010,    2.720],
+  ["M9",  169.010,    5.920],
+  ["M9",  169.010,    9.120],
+  ["M9",  169.010,   12.320],
+  ["M9",  169.010,   15.520],
+  ["M9",  164.010,    2.720],
+  ["M9",  164.010,    5.920],
+  ["M9",  164.010,    9.120],
+  ["M9",  164.010,   12.320],
+  ["M9",  164.010,   15.520],
+  ["M9",  174.010,   82.720],
+  ["M9",  174.010,   85.920],
+  ["M9",  174.010,   89.120],
+  ["M9",  174.010,   92.320],
+  ["M9",  174.010,   95.520],
+  ["M9",  169.010,   82.720],
+  ["M9",  169.010,   85.920],
+  ["M9",  169.010,   89.120],
+  ["M9",  169.010,   92.320],
+  ["M9",  169.010,   95.520],
+  ["M9",  164.010,   82.720],
+  ["M9",  164.010,   85.920],
+  ["M9",  164.010,   89.120],
+  ["M9",  164.010,   92.320],
+  ["M9",  164.010,   95.520],
+  ["M9",  214.010,   42.720],
+  ["M9",  214.010,   45.920],
+  ["M9",  214.010,   49.120],
+  ["M9",  214.010,   52.320],
+  ["M9",  214.010,   55.520],
+  ["M9",  209.010,   42.720],
+  ["M9",  209.010,   45.920],
+  ["M9",  209.010,   49.120],
+  ["M9",  209.010,   52.320],
+  ["M9",  209.010,   55.520],
+  ["M9",  204.010,   42.720],
+  ["M9",  204.010,   45.920],
+  ["M9",  204.010,   49.120],
+  ["M9",  204.010,   52.320],
+  ["M9",  204.010,   55.520],
+  ["M9",  214.010,  122.720],
+  ["M9",  214.010,  125.920],
+  ["M9",  214.010,  129.120],
+  ["M9",  214.010,  132.320],
+  ["M9",  214.010,  135.520],
+  ["M9",  209.010,  122.720],
+  ["M9",  209.010,  125.920],
+  ["M9",  209.010,  129.120],
+  ["M9",  209.010,  132.320],
+  ["M9",  209.010,  135.520],
+  ["M9",  204.010,  122.720],
+  ["M9",  204.010,  125.920],
+  ["M9",  204.010,  129.120],
+  ["M9",  204.010,  132.320],
+  ["M9",  204.010,  135.520],
 ]
 sources.VSS = [
-  ["M9",   11.510,   44.880],
-  ["M9",   11.510,   48.080],
-  ["M9",   11.510,   51.280],
-  ["M9",   11.510,   54.480],
-  ["M9",   11.510,   57.680],
-  ["M9",    6.510,   44.880],
-  ["M9",    6.510,   48.080],
-  ["M9",    6.510,   51.280],
-  ["M9",    6.510,   54.480],
-  ["M9",    6.510,   57.680],
-  ["M9",   11.510,  124.880],
-  ["M9",   11.510,  128.080],
-  ["M9",   11.510,  131.280],
-  ["M9",   11.510,  134.480],
-  ["M9",   11.510,  137.680],
-  ["M9",    6.510,  124.880],
-  ["M9",    6.510,  128.080],
-  ["M9",    6.510,  131.280],
-  ["M9",    6.510,  134.480],
-  ["M9",    6.510,  137.680],
-  ["M9",   51.510,    4.880],
-  ["M9",   51.510,    8.080],
-  ["M9",   51.510,   11.280],
-  ["M9",   51.510,   14.480],
-  ["M9",   51.510,   17.680],
-  ["M9",   46.510,    4.880],
-  ["M9",   46.510,    8.080],
-  ["M9",   46.510,   11.280],
-  ["M9",   46.510,   14.480],
-  ["M9",   46.510,   17.680],
-  ["M9",   41.510,    4.880],
-  ["M9",   41.510,    8.080],
-  ["M9",   41.510,   11.280],
-  ["M9",   41.510,   14.480],
-  ["M9",   41.510,   17.680],
-  ["M9",   51.510,   84.880],
-  ["M9",   51.510,   88.080],
-  ["M9",   51.510,   91.280],
-  ["M9",   51.510,   94.480],
-  ["M9",   51.510,   97.680],
-  ["M9",   46.510,   84.880],
-  ["M9",   46.510,   88.080],
-  ["M9",   46.510,   91.280],
-  ["M9",   46.510,   94.480],
-  ["M9",   46.510,   97.680],
-  ["M9",   41.510,   84.880],
-  ["M9",   41.510,   88.080],
-  ["M9",   41.510,   91.280],
-  ["M9",   41.510,   94.480],
-  ["M9",   41.510,   97.680],
-  ["M9",   91.510,   44.880],
-  ["M9",   91.510,   48.080],
-  ["M9",   91.510,   51.280],
-  ["M9",   91.510,   54.480],
-  ["M9",   91.510,   57.680],
-  ["M9",   86.510,   44.880],
-  ["M9",   86.510,   48.080],
-  ["M9",   86.510,   51.280],
-  ["M9",   86.510,   54.480],
-  ["M9",   86.510,   57.680],
-  ["M9",   81.510,   44.880],
-  ["M9",   81.510,   48.080],
-  ["M9",   81.510,   51.280],
-  ["M9",   81.510,   54.480],
-  ["M9",   81.510,   57.680],
-  ["M9",   91.510,  124.880],
-  ["M9",   91.510,  128.080],
-  ["M9",   91.510,  131.280],
-  ["M9",   91.510,  134.480],
-  ["M9",   91.510,  137.680],
-  ["M9",   86.510,  124.880],
-  ["M9",   86.510,  128.080],
-  ["M9",   86.510,  131.280],
-  ["M9",   86.510,  134.480],
-  ["M9",   86.510,  137.680],
-  ["M9",   81.510,  124.880],
-  ["M9",   81.510,  128.080],
-  ["M9",   81.510,  131.280],
-  ["M9",   81.510,  134.480],
-  ["M9",   81.510,  137.680],
-  ["M9",  131.510,    4.880],
-  ["M9",  131.510,    8.080],
-  ["M9",  131.510,   11.280],
-  ["M9",  131.510,   14.480],
-  ["M9",  131.510,   17.680],
-  ["M9",  126.510,    4.880],
-  ["M9",  126.510,    8.080],
-  ["M9",  126.510,   11.280],
-  ["M9",  126.510,   14.480],
-  ["M9",  126.510,   17.680],
-  ["M9",  121.510,    4.880],
-  ["M9",  121.510,    8.080],
-  ["M9",  121.510,   11.280],
-  ["M9",  121.510,   14.480],
-  ["M9",  121.510,   17.680],
-  ["M9",  131.510,   84.880],
-  ["M9",  131.510,   88.080],
-  ["M9",  131.510,   91.280],
-  ["M9",  131.510,   94.480],
-  ["M9",  131.510,   97.680],
-  ["M9",  126.510,   84.880],
-  ["M9",  126.510,   88.080],
-  ["M9",  126.510,   91.280],
-  ["M9",  126.510,   94.480],
-  ["M9",  126.510,   97.680],
-  ["M9",  121.510,   84.880],
-  ["M9",  121.510,   88.080],
-  ["M9",  121.510,   91.280],
-  ["M9",  121.510,   94.480],
-  ["M9",  121.510,   97.680],
-  ["M9",  171.510,   44.880],
-  ["M9",  171.510,   48.080],
-  ["M9",  171.510,   51.280],
-  ["M9",  171.510,   54.480],
-  ["M9",  171.510,   57.680],
-  ["M9",  166.510,   44.880],
-  ["M9",  166.510,   48.080],
-  ["M9",  166.510,   51.280],
-  ["M9",  166.510,   54.480],
-  ["M9",  166.510,   57.680],
-  ["M9",  161.510,   44.880],
-  ["M9",  161.510,   48.080],
-  ["M9",  161.510,   51.280],
-  ["M9",  161.510,   54.480],
-  ["M9",  161.510,   57.680],
-  ["M9",  171.510,  124.880],
-  ["M9",  171.510,  128.080],
-  ["M9",  171.510,  131.280],
-  ["M9",  171.510,  134.480],
-  ["M9",  171.510,  137.680],
-  ["M9",  166.510,  124.880],
-  ["M9",  166.510,  128.080],
-  ["M9",  166.510,  131.280],
-  ["M9",  166.510,  134.480],
-  ["M9",  166.510,  137.680],
-  ["M9",  161.510,  124.880],
-  ["M9",  161.510,  128.080],
-  ["M9",  161.510,  131.280],
-  ["M9",  161.510,  134.480],
-  ["M9",  161.510,  137.680],
-  ["M9",  211.510,    4.880],
-  ["M9",  211.510,    8.080],
-  ["M9",  211.510,   11.280],
-  ["M9",  211.510,   14.480],
-  ["M9",  211.510,   17.680],
-  ["M9",  206.510,    4.880],
-  ["M9",  206.510,    8.080],
-  ["M9",  206.510,   11.280],
-  ["M9",  206.510,   14.480],
-  ["M9",  206.510,   17.680],
-  ["M9",  201.510,    4.880],
-  ["M9",  201.510,    8.080],
-  ["M9",  201.510,   11.280],
-  ["M9",  201.510,   14.480],
-  ["M9",  201.510,   17.680],
-  ["M9",  211.510,   84.880],
-  ["M9",  211.510,   88.080],
-  ["M9",  211.510,   91.280],
-  ["M9",  211.510,   94.480],
-  ["M9",  211.510,   97.680],
-  ["M9",  206.510,   84.880],
-  ["M9",  206.510,   88.080],
-  ["M9",  206.510,   91.280],
-  ["M9",  206.510,   94.480],
-  ["M9",  206.510,   97.680],
-  ["M9",  201.510,   84.880],
-  ["M9",  201.510,   88.080],
-  ["M9",  201.510,   91.280],
-  ["M9",  201.510,   94.480],
-  ["M9",  201.510,   97.680],
+  ["M9",   11.510,   42.720],
+  ["M9",   11.510,   45.920],
+  ["M9",   11.510,   49.120],
+  ["M9",   11.510,   52.320],
+  ["M9",   11.510,   55.520],
+  ["M9",    6.510,   42.720],
+  ["M9",    6.510,   45.920],
+  ["M9",    6.510,   49.120],
+  ["M9",    6.510,   52.320],
+  ["M9",    6.510,   55.520],
+  ["M9",   11.510,  122.720],
+  ["M9",   11.510,  125.920],
+  ["M9",   11.510,  129.120],
+  ["M9",   11.510,  132.320],
+  ["M9",   11.510,  135.520],
+  ["M9",    6.510,  122.720],
+  ["M9",    6.510,  125.920],
+  ["M9",    6.510,  129.120],
+  ["M9",    6.510,  132.320],
+  ["M9",    6.510,  135.520],
+  ["M9",   51.510,    2.720],
+  ["M9",   51.510,    5.920],
+  ["M9",   51.510,    9.120],
+  ["M9",   51.510,   12.320],
+  ["M9",   51.510,   15.520],
+  ["M9",   46.510,    2.720],
+  ["M9",   46.510,    5.920],
+  ["M9",   46.510,    9.120],
+  ["M9",   46.510,   12.320],
+  ["M9",   46.510,   15.520],
+  ["M9",   41.510,    2.720],
+  ["M9",   41.510,    5.920],
+  ["M9",   41.510,    9.120],
+  ["M9",   41.510,   12.320],
+  ["M9",   41.510,   15.520],
+  ["M9",   51.510,   82.720],
+  ["M9",   51.510,   85.920],
+  ["M9",   51.510,   89.120],
+  ["M9",   51.510,   92.320],
+  ["M9",   51.510,   95.520],
+  ["M9",   46.510,   82.720],
+  ["M9",   46.510,   85.920],
+  ["M9",   46.510,   89.120],
+  ["M9",   46.510,   92.320],
+  ["M9",   46.510,   95.520],
+  ["M9",   41.510,   82.720],
+  ["M9",   41.510,   85.920],
+  ["M9",   41.510,   89.120],
+  ["M9",   41.510,   92.320],
+  ["M9",   41.510,   95.520],
+  ["M9",   91.510,   42.720],
+  ["M9",   91.510,   45.920],
+  ["M9",   91.510,   49.120],
+  ["M9",   91.510,   52.320],
+  ["M9",   91.510,   55.520],
+  ["M9",   86.510,   42.720],
+  ["M9",   86.510,   45.920],
+  ["M9",   86.510,   49.120],
+  ["M9",   86.510,   52.320],
+  ["M9",   86.510,   55.520],
+  ["M9",   81.510,   42.720],
+  ["M9",   81.510,   45.920],
+  ["M9",   81.510,   49.120],
+  ["M9",   81.510,   52.320],
+  ["M9",   81.510,   55.520],
+  ["M9",   91.510,  122.720],
+  ["M9",   91.510,  125.920],
+  ["M9",   91.510,  129.120],
+  ["M9",   91.510,  132.320],
+  ["M9",   91.510,  135.520],
+  ["M9",   86.510,  122.720],
+  ["M9",   86.510,  125.920],
+  ["M9",   86.510,  129.120],
+  ["M9",   86.510,  132.320],
+  ["M9",   86.510,  135.520],
+  ["M9",   81.510,  122.720],
+  ["M9",   81.510,  125.920],
+  ["M9",   81.510,  129.120],
+  ["M9",   81.510,  132.320],
+  ["M9",   81.510,  135.520],
+  ["M9",  131.510,    2.720],
+  ["M9",  131.510,    5.920],
+  ["M9",  131.510,    9.120],
+  ["M9",  131.510,   12.320],
+  ["M9",  131.510,   15.520],
+  ["M9",  126.510,    2.720],
+  ["M9",  126.510,    5.920],
+  ["M9",  126.510,    9.120],
+  ["M9",  126.510,   12.320],
+  ["M9",  126.510,   15.520],
+  ["M9",  121.510,    2.720],
+  ["M9",  121.510,    5.920],
+  ["M9",  121.510,    9.120],
+  ["M9",  121.510,   12.320],
+  ["M9",  121.510,   15.520],
+  ["M9",  131.510,   82.720],
+  ["M9",  131.510,   85.920],
+  ["M9",  131.510,   89.120],
+  ["M9",  131.510,   92.320],
+  ["M9",  131.510,   95.520],
+  ["M9",  126.510,   82.720],
+  ["M9",  126.510,   85.920],
+  ["M9",  126.510,   89.120],
+  ["M9",  126.510,   92.320],
+  ["M9",  126.510,   95.520],
+  ["M9",  121.510,   82.720],
+  ["M9",  121.510,   85.920],
+  ["M9",  121.510,   89.120],
+  ["M9",  121.510,   92.320],
+  ["M9",  121.510,   95.520],
+  ["M9",  171.510,   42.720],
+  ["M9",  171.510,   45.920],
+  ["M9",  171.510,   49.120],
+  ["M9",  171.510,   52.320],
+  ["M9",  171.510,   55.520],
+  ["M9",  166.510,   42.720],
+  ["M9",  166.510,   45.920],
+  ["M9",  166.510,   49.120],
+  ["M9",  166.510,   52.320],
+  ["M9",  166.510,   55.520],
+  ["M9",  161.510,   42.720],
+  ["M9",  161.510,   45.920],
+  ["M9",  161.510,   49.120],
+  ["M9",  161.510,   52.320],
+  ["M9",  161.510,   55.520],
+  ["M9",  171.510,  122.720],
+  ["M9",  171.510,  125.920],
+  ["M9",  171.510,  129.120],
+  ["M9",  171.510,  132.320],
+  ["M9",  171.510,  135.520],
+  ["M9",  166.510,  122.720],
+  ["M9",  166.510,  125.920],
+  ["M9",  166.510,  129.120],
+  ["M9",  166.510,  132.320],
+  ["M9",  166.510,  135.520],
+  ["M9",  161.510,  122.720],
+  ["M9",  161.510,  125.920],
+  ["M9",  161.510,  129.120],
+  ["M9",  161.510,  132.320],
+  ["M9",  161.510,  135.520],
+  ["M9",  211.510,    2.720],
+  ["M9",  211.510,    5.920],
+  ["M9",  211.510,    9.120],
+  ["M9",  211.510,   12.320],
+  ["M9",  211.510,   15.520],
+  ["M9",  206.510,    2.720],
+  ["M9",  206.510,    5.920],
+  ["M9",  206.510,    9.120],
+  ["M9",  206.510,   12.320],
+  ["M9",  206.510,   15.520],
+  ["M9",  201.510,    2.720],
+  ["M9",  201.510,    5.920],
+  ["M9",  201.510,    9.120],
+  ["M9",  201.510,   12.320],
+  ["M9",  201.510,   15.520],
+  ["M9",  211.510,   82.720],
+  ["M9",  211.510,   85.920],
+  ["M9",  211.510,   89.120],
+  ["M9",  211.510,   92.320],
+  ["M9",  211.510,   95.520],
+  ["M9",  206.510,   82.720],
+  ["M9",  206.510,   85.920],
+  ["M9",  206.510,   89.120],
+  ["M9",  206.510,   92.320],
+  ["M9",  206.510,   95.520],
+  ["M9",  201.510,   82.720],
+  ["M9",  201.510,   85.920],
+  ["M9",  201.510,   89.120],
+  ["M9",  201.510,   92.320],
+  ["M9",  201.510,   95.520],
 ]
