@@ -278,7 +278,7 @@ B0 is made from the A0 final database by ``make b0``, which runs the scripts
 in ``eco/`` and the route repair's scripts of ``flow/``:
 
 #. The miss and fill bus is placed on the east half of the south edge, from
-   x 164.4 to 224.9 um on M5, in its A0 order from west to east, and the
+   x 164.4 to 218.0 um on M5, in its A0 order from west to east, and the
    bus's port buffers and tie cells are moved to their pins.
 #. The clock network is held, and the moved nets get buffers, then setup and
    hold repair against the B0 budgets (``constraints/b0``) with a margin of
