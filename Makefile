@@ -762,7 +762,7 @@ targets: $(TARGETS_DB)
 
 # The check must reject a copy of the database with its cells swapped to SLVT
 # and an AXI4-Lite port register clocked behind four delay cells, and a
-# floorplan log that starts at 52.2%, on figures that pass without them.
+# floorplan log that starts at 52.3%, on figures that pass without them.
 BAD_TARGETS := slvt_share_pct axil_clk_insertion_max_ps axil_clk_skew_ps start_utilization_pct
 
 targets-bad: $(TARGETS_DB)
