@@ -18,9 +18,9 @@ controllers. Requests that cannot be executed return to the requester as NACKs
 on the completion port. Configuration and counters sit behind an AXI4-Lite
 slave.
 
-The block is implemented flat in ASAP7 as about 46,000 cells after
-synthesis, 61,000 once the clock tree and the timing repairs are in, and 10
-SRAM macros. It runs at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C).
+The block is implemented flat in ASAP7 as about 43,000 cells after
+synthesis and 10 SRAM macros. It runs at 1.06 GHz (943 ps) at the SS corner
+(0.63 V, 100 C).
 
 The RTL of A0 is frozen at commit 69aeb03. A later change to it needs a reason
 from a report, a review or a failing test, and is recorded with that reason.
@@ -455,13 +455,19 @@ the core area. The core height is a multiple of 2.16 um, which is both eight
 rows and 45 M4 tracks, so that a macro flush with either core edge keeps its
 pins on track.
 
-The frozen design brings about 7,650 um2 of cells to the floorplan, and the
-macros of Table 7 take 8,989 um2, so the core needs about
-16,640 / 0.54 = 30,810 um2. At 1.6:1 that is a core height of 138.0 um, which
-rounds up to 138.24 um (64 steps). The die is then 228.096 x 142.560 um, or
-32,517 um2, and the core of 223.776 x 138.240 um starts at 53.8%. The die
-area must lie between 32,130 and 32,710 um2, which the next step down
-(140.40 um of die height) and up (144.72 um) both miss.
+At a media queue depth of 8 the design brings 6,703 um2 of cells to the
+floorplan, and the macros of Table 7 take 8,989 um2 (floorplan stage at commit
+2f6103c), so the core needs 15,692 / 0.54 = 29,059 um2. At 1.6:1 that is a
+core height of 134.0 um. The floorplan takes the nearest step, 133.92 um
+(62 steps), and builds a die of 221.184 x 138.240 um, or 30,577 um2, whose core
+of 216.864 x 133.920 um starts at 54.0%. This core takes 136 um2 more cells,
+about 870 of the mean size, before it passes 54.5%, which leaves room for small
+changes of the logic. The steps above (136.08 um, 52.3%) and below (131.76 um,
+55.8%) both miss the range. The die area must therefore lie between 30,320 and
+30,870 um2, the areas at 1.6:1 for 54.5% and 53.5% of 15,692 um2.
+
+The floorplan raises the core above the nearest step only where the routing gap
+of section 5.2 would fall below 7.5 um, which does not happen at this size.
 
 The macros and their places are given in the following table. Positions in this
 section are given as x from the west edge of the core, in um.
@@ -482,9 +488,13 @@ section are given as x from the west edge of the core, in um.
 The eight large macros form one band across the middle of the core, from x 66
 to x 161. Each of its four columns holds a payload macro at the south edge and a
 cache macro at the north edge, so a column spans the full height of the core.
-The 12.24 um between the two macros of a column carries a placement blockage
-and is left to routing. With the outline above, this gap is what remains of
-the core height after the payload and cache macros (84 + 42 um).
+The 7.92 um between the two macros of a column carries a placement blockage
+and is left to routing. This gap is what remains of the core height of section
+5.1 after the payload and cache macros (84 + 42 um), and the floorplan keeps
+it at 7.5 um or more. In a trial of this outline through global routing, on
+the netlist of commit 2f6103c, the gaps were routed without overflow, with M4
+in the gaps at 62% of its derated capacity and 841 of their 1,638 gcells above
+80%. Only that 7.92 um gap has been routed, and only globally.
 
 Every pin of an ASAP7 fakeram lies on its west edge in M4. A macro is therefore
 mirrored about its vertical axis when its logic lies to the east, and it is
@@ -520,7 +530,7 @@ of the data flow.
    miss and fill registers     beside the band, at       within 250 um of both their A0 pins (north edge)
                                mid-height                and their B0 pins (south edge)
    splitter, stage T, drain    x 161 to 190              between the band and the media queues
-   media queues                x 190 to 224              beside their pins, port 0 to the north
+   media queues                x 190 to 217              beside their pins, port 0 to the north
    ==========================  ========================  ===============================================
 
 5.4 Pins
@@ -551,7 +561,7 @@ M5 and M7 across the macros.
    ==========================  ===========================================================  ====
 
 In B0 the miss and fill pins move to the east half of the south edge, in front
-of the east region (x 161 to 224) and clear of the band. They keep their A0
+of the east region (x 161 to 217) and clear of the band. They keep their A0
 order from west to east. No other pin moves.
 
 5.5 Layers and power grid
@@ -713,8 +723,8 @@ against a limit of 1,225.
 
 The static drop target is 3% of the supply on each rail at SS, or 19 mV at
 0.63 V. The SRAM models are typical-only, so each macro is assumed to draw
-4 mW at SS. The ten macros alone then draw 40 mW, about 1.3 W/mm2 over the
-0.031 mm2 core.
+4 mW at SS. The ten macros alone then draw 40 mW, about 1.4 W/mm2 over the
+0.029 mm2 core.
 
 The drop is judged with the supplies fed at the chip's bump sites over the
 block, because a grid fed at every M9 strap shows almost no drop and says
@@ -723,34 +733,37 @@ drop, and the drop in the chip's own supply path to the sites adds to it.
 
 The block assumes a square array of supply bumps at a 40 um pitch, in which VDD
 and VSS alternate along every row and every column. Each bump has a 16 um pad,
-joined through V9 to every M9 strap of its own net that lies wholly under it:
-two at the westmost column and three at the others. The westmost column stands
-between the first VSS and VDD straps, and the four rows are centred on the
-block. Each net therefore has 12 sites, which are given in the following table
-in um from the block's south-west corner. The strap positions are those of the
-straps' centre lines.
+joined through V9 to every M9 strap of its own net that lies within the pad's
+width: two at the westmost column and three at the others. The westmost column
+stands between the first VSS and VDD straps, and the four rows are centred on
+the block. The pads of the south and north rows overhang the ends of their
+straps by 1.0 um, over the core margin. Each net therefore has 12 sites, which
+are given in the following table in um from the block's south-west corner. The
+strap positions are those of the straps' centre lines.
 
 .. table:: Table 11. Supply bump sites
 
    ============  ======================  ======================  ==============  ==============
    Pad column x  VDD straps x            VSS straps x            VDD pads at y   VSS pads at y
    ============  ======================  ======================  ==============  ==============
-   7.76          9.01, 14.01             6.51, 11.51             11.28, 91.28    51.28, 131.28
-   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     51.28, 131.28   11.28, 91.28
-   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     11.28, 91.28    51.28, 131.28
-   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  51.28, 131.28   11.28, 91.28
-   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  11.28, 91.28    51.28, 131.28
-   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  51.28, 131.28   11.28, 91.28
+   7.76          9.01, 14.01             6.51, 11.51             9.12, 89.12     49.12, 129.12
+   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     49.12, 129.12   9.12, 89.12
+   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     9.12, 89.12     49.12, 129.12
+   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  49.12, 129.12   9.12, 89.12
+   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  9.12, 89.12     49.12, 129.12
+   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  49.12, 129.12   9.12, 89.12
    ============  ======================  ======================  ==============  ==============
 
 No point inside the array is more than 40 um from a bump of either rail. The
-block's corners lie farther out, up to 55 um from the nearest VDD bump at the
+block's corners lie farther out, up to 51 um from the nearest VDD bump at the
 south-east corner and from the nearest VSS bump at the north-east corner.
 
 M9 is thin (about 0.4 ohm a square), so the width of a pad matters. The
 sign-off configuration feeds each pad at five points on each of its straps,
-3.2 um apart over the pad's length, as written by ``scripts/bump_sources.tcl``
-from the power grid.
+3.2 um apart over the pad's length and all on the strap, as written by
+``scripts/bump_sources.tcl`` from the power grid. Sign-off's ``ir`` check has
+not yet been run with these sites, whose rows lie 2.16 um south of those of the
+runs below.
 
 On the routed database of Run 07, with straps of 1.6 um at a 10 um pitch on M8
 and M9, one M7 pair every 20 um, M5 straps at a 2.7 um pitch over the macros
