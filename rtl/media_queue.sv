@@ -54,7 +54,9 @@ module media_queue
 
   assign push_count  = command_valid ? 2'd1 : data_count;
   assign push_any    = command_valid || data_count != 2'd0;
-  assign first_beat  = command_valid ? command_beat : data_beats[BEAT_BITS-1:0];
+  // a command and data beats never arrive together, and data_count comes from
+  // a register, so it makes the select instead of the later command_valid
+  assign first_beat  = (data_count != 2'd0) ? data_beats[BEAT_BITS-1:0] : command_beat;
   assign second_beat = data_beats[2*BEAT_BITS-1:BEAT_BITS];
 
   // ==========================================================================

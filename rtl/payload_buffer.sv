@@ -18,128 +18,69 @@ module payload_buffer
   input  logic [8:0]                      payload_alloc_pointer,
   output logic [8:0]                      payload_free_lines,
 
-  // decided writes and atomics from stage T
-  input  logic                            drain_push,
-  input  drain_entry_t                    drain_entry,
-  output logic [2:0]                      drain_free_entries,
+  // decided writes and atomics from stage T, one slot a port
+  input  logic [PORTS-1:0]                drain_push,
+  input  piece_t [PORTS-1:0]              drain_piece,
+  output logic [PORTS-1:0]                drain_busy,
+  output logic [PORTS-1:0]                port_held,
+  input  logic [PORTS-1:0]                port_waiting,
 
   // payload of dropped or NACKed packets
   input  logic                            release_push,
   input  logic [7:0]                      release_first_line,
   input  logic [2:0]                      release_lines,
 
-  // data beats to the media queues
+  // commands and data beats to the media queues
+  output logic [PORTS-1:0]                command_valid,
+  output logic [PORTS-1:0][BEAT_BITS-1:0] command_beat,
   output logic [PORTS-1:0][1:0]           data_count,
   output logic [PORTS-1:0][2*BEAT_BITS-1:0] data_beats,
   input  logic [PORTS-1:0][QUEUE_FREE_BITS-1:0] queue_free_beats,
-  output logic [PORTS-1:0]                piece_done,
 
   output logic                            drain_idle
 );
 
   localparam int GROUPS = PAYLOAD_LINES / 4;
 
-  function automatic logic [2:0] ones(input logic [PORTS-1:0] vector);
-    ones = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      ones = ones + 3'(vector[port]);
-    end
-  endfunction
-
   // ==========================================================================
   // Piece slots
   // ==========================================================================
 
-  // A port is held from the issue of a write or atomic piece to its
-  // piece_done, so the drain never holds two pieces of one port. The entry queue is therefore
-  // kept as one piece slot a port, and slot_older orders the slots by
-  // decision (bit PORTS * i + j set when slot i is older than slot j). An
-  // arriving piece is read from the next cycle on, so the read decision
-  // starts at flops, and the free count of its queue then includes its
-  // command.
+  // Each port has one slot. A piece's command goes to its queue with the
+  // piece's first read, and its data beats follow from the next cycle, so
+  // the port carries nothing else from the command to the last data beat.
+  // slot_older orders the slots by arrival (bit PORTS * i + j set when slot
+  // i is older than slot j), and pieces that arrive together count as older
+  // on the lower port.
 
   logic [PORTS-1:0]            slot_valid;
+  logic [PORTS-1:0]            slot_started;
+  logic [PORTS-1:0]            slot_half;
   logic [PORTS-1:0]            slot_atomic;
   logic [PORTS-1:0]            slot_bank;
   logic [PORTS-1:0][7:0]       slot_line;
   logic [PORTS-1:0][1:0]       slot_lines_left;
+  piece_t [PORTS-1:0]          slot_piece;
   logic [PORTS*PORTS-1:0]      slot_older;
-
-  logic [PORTS-1:0][1:0]       entry_port;
-  logic [PORTS-1:0][1:0]       entry_lines_m1;
-  logic [PORTS-1:0][7:0]       entry_first_line;
-  logic [PORTS-1:0]            entry_bank;
-  logic [PORTS-1:0]            push_slot;
-  logic [PORTS-1:0][1:0]       push_index;
-  logic [PORTS-1:0][7:0]       push_first_line;
-  logic [PORTS-1:0][1:0]       push_lines_m1;
-  logic [PORTS-1:0]            push_bank;
-
-  for (genvar piece = 0; piece < PORTS; piece++) begin : g_entry_piece
-    assign entry_port[piece]       = drain_entry.piece[piece].port;
-    assign entry_lines_m1[piece]   = drain_entry.piece[piece].lines_m1;
-    assign entry_first_line[piece] = drain_entry.piece[piece].first_line;
-    assign entry_bank[piece]       = drain_entry.piece[piece].bank;
-  end
-
-  always_comb begin
-    push_slot       = '0;
-    push_index      = '0;
-    push_first_line = '0;
-    push_lines_m1   = '0;
-    push_bank       = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      for (int piece = 0; piece < PORTS; piece++) begin
-        if (drain_push && 2'(piece) <= drain_entry.pieces_m1 && entry_port[piece] == 2'(port)) begin
-          push_slot[port]       = 1'b1;
-          push_index[port]      = 2'(piece);
-          push_first_line[port] = entry_first_line[piece];
-          push_lines_m1[port]   = entry_lines_m1[piece];
-          push_bank[port]       = entry_bank[piece];
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Two oldest pieces
-  // ==========================================================================
-
-  logic [PORTS-1:0] oldest;
-  logic [PORTS-1:0] second_oldest;
-
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      logic [2:0] older_pieces;
-      older_pieces = '0;
-      for (int other = 0; other < PORTS; other++) begin
-        if (other != port && slot_valid[other] && slot_older[other*PORTS+port]) begin
-          older_pieces = older_pieces + 3'd1;
-        end
-      end
-      oldest[port]        = slot_valid[port] && older_pieces == 3'd0;
-      second_oldest[port] = slot_valid[port] && older_pieces == 3'd1;
-    end
-  end
 
   // ==========================================================================
   // Read decision
   // ==========================================================================
 
-  // A read is issued when its port has room for its beats after the pushes
-  // of this cycle, and its bank is not written in this cycle. A line is read
-  // bank 0 then bank 1 without a switch, so the reads alternate banks and,
-  // after at most one conflict, run opposite the parser's writes. An atomic
-  // is read from the bank that the parser chose for it.
+  // Every cycle the oldest slot is read whose port has room for its beats
+  // and whose bank is not written in this cycle. Slots with commands waiting
+  // behind them in stage T go first, because their ports carry nothing else
+  // until the slot is empty. A slot reads its line's
+  // halves from bank 0 and then bank 1, and an atomic reads the bank that
+  // the parser chose for it. Room counts the beats that enter the queue in
+  // this cycle and the next, from the registered free count.
 
-  logic                   drain_half;
-  logic [PORTS-1:0]       drain_current;
   logic [PORTS-1:0]       credit_ok;
   logic [PORTS-1:0]       slot_read_bank;
   logic [PORTS-1:0]       bank_free;
   logic [PORTS-1:0]       eligible;
-  logic [PORTS-1:0]       preferred;
-  logic [PORTS-1:0]       alternate;
+  logic [PORTS-1:0]       urgent;
+  logic [PORTS-1:0]       candidate;
   logic [PORTS-1:0]       choice;
   logic                   read_issue;
   logic                   read_atomic;
@@ -152,27 +93,31 @@ module payload_buffer
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       logic [QUEUE_FREE_BITS:0] needed;
-      needed          = (QUEUE_FREE_BITS+1)'(slot_atomic[port] ? 1 : 2) + (QUEUE_FREE_BITS+1)'(data_count[port]);
+      needed          = (QUEUE_FREE_BITS+1)'(slot_atomic[port] ? 1 : 2) + (QUEUE_FREE_BITS+1)'(data_count[port])
+                      + (QUEUE_FREE_BITS+1)'(!slot_started[port]);
       credit_ok[port] = {1'b0, queue_free_beats[port]} >= needed;
     end
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_bank_free
-    assign slot_read_bank[port] = slot_atomic[port] ? slot_bank[port] : drain_half;
+    assign slot_read_bank[port] = slot_atomic[port] ? slot_bank[port] : slot_half[port];
     assign bank_free[port]      = !payload_write_valid || payload_write_bank != slot_read_bank[port];
   end
 
   assign eligible  = slot_valid & credit_ok & bank_free;
-  assign preferred = (oldest == drain_current) ? second_oldest : oldest;
-  assign alternate = (oldest == drain_current) ? oldest : second_oldest;
+  assign urgent    = eligible & port_waiting;
+  assign candidate = (urgent != '0) ? urgent : eligible;
 
   always_comb begin
-    if (drain_half) begin
-      choice = drain_current & eligible;
-    end else if ((preferred & eligible) != '0) begin
-      choice = preferred & eligible;
-    end else begin
-      choice = alternate & eligible;
+    for (int port = 0; port < PORTS; port++) begin
+      logic older_eligible;
+      older_eligible = 1'b0;
+      for (int other = 0; other < PORTS; other++) begin
+        if (other != port && candidate[other] && slot_older[other*PORTS+port]) begin
+          older_eligible = 1'b1;
+        end
+      end
+      choice[port] = candidate[port] && !older_eligible;
     end
   end
 
@@ -193,66 +138,65 @@ module payload_buffer
     end
   end
 
-  assign read_line_end  = read_issue && (drain_half || read_atomic);
+  assign read_line_end  = read_issue && (read_bank || read_atomic);
   assign read_piece_end = read_line_end && read_last_line;
+
+  // the first read of a piece sends its command
+  for (genvar port = 0; port < PORTS; port++) begin : g_command
+    assign command_valid[port] = choice[port] && !slot_started[port];
+    assign command_beat[port]  = command_beat_of(slot_piece[port]);
+  end
 
   // ==========================================================================
   // Drain state
   // ==========================================================================
 
-  logic [PORTS-1:0] slot_valid_next;
-
-  always_comb begin
-    slot_valid_next = slot_valid | push_slot;
-    if (read_piece_end) begin
-      slot_valid_next = slot_valid_next & ~choice;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      slot_valid         <= '0;
-      drain_half         <= 1'b0;
-      drain_current      <= '0;
-      drain_free_entries <= 3'(PORTS);
+      slot_valid <= '0;
     end else begin
-      slot_valid         <= slot_valid_next;
-      drain_free_entries <= 3'(PORTS) - ones(slot_valid_next);
-      if (read_issue) begin
-        drain_half    <= !drain_half && !read_atomic;
-        drain_current <= choice;
-      end
+      slot_valid <= (slot_valid | drain_push) & ~({PORTS{read_piece_end}} & choice);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
-      if (push_slot[port]) begin
-        slot_atomic[port]     <= drain_entry.atomic;
-        slot_bank[port]       <= push_bank[port];
-        slot_line[port]       <= push_first_line[port];
-        slot_lines_left[port] <= push_lines_m1[port];
-      end else if (read_line_end && choice[port]) begin
-        slot_line[port]       <= read_line + 8'd1;
-        slot_lines_left[port] <= slot_lines_left[port] - 2'd1;
+      if (drain_push[port]) begin
+        slot_piece[port]      <= drain_piece[port];
+        slot_started[port]    <= 1'b0;
+        slot_half[port]       <= 1'b0;
+        slot_atomic[port]     <= drain_piece[port].opcode == MEDIA_ATOMIC;
+        slot_bank[port]       <= drain_piece[port].bank;
+        slot_line[port]       <= drain_piece[port].first_line;
+        slot_lines_left[port] <= drain_piece[port].lines;
+      end else if (choice[port]) begin
+        slot_started[port] <= 1'b1;
+        slot_half[port]    <= !slot_half[port] && !slot_atomic[port];
+        if (read_line_end) begin
+          slot_line[port]       <= read_line + 8'd1;
+          slot_lines_left[port] <= slot_lines_left[port] - 2'd1;
+        end
       end
     end
   end
 
-  // age order: earlier slots before a new entry, its pieces in index order
+  // age order: earlier slots before a new piece, pieces that arrive together
+  // in port order
   always_ff @(posedge clk) begin
     for (int row = 0; row < PORTS; row++) begin
       for (int column = 0; column < PORTS; column++) begin
-        if (push_slot[row] && push_slot[column]) begin
-          slot_older[row*PORTS+column] <= push_index[row] < push_index[column];
-        end else if (push_slot[row]) begin
+        if (drain_push[row] && drain_push[column]) begin
+          slot_older[row*PORTS+column] <= row < column;
+        end else if (drain_push[row]) begin
           slot_older[row*PORTS+column] <= 1'b0;
-        end else if (push_slot[column]) begin
+        end else if (drain_push[column]) begin
           slot_older[row*PORTS+column] <= 1'b1;
         end
       end
     end
   end
+
+  assign drain_busy = slot_valid;
 
   // ==========================================================================
   // Banks
@@ -320,7 +264,6 @@ module payload_buffer
   always_ff @(posedge clk) begin
     if (core_reset) begin
       data_count <= '0;
-      piece_done <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         if (read_issue && choice[port]) begin
@@ -328,7 +271,6 @@ module payload_buffer
         end else begin
           data_count[port] <= 2'd0;
         end
-        piece_done[port] <= read_piece_end && choice[port];
       end
     end
   end
@@ -351,6 +293,10 @@ module payload_buffer
   end
 
   assign drain_idle = slot_valid == '0 && data_count == '0;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_held
+    assign port_held[port] = slot_valid[port] || data_count[port] != 2'd0;
+  end
 
   // ==========================================================================
   // Line release
@@ -470,12 +416,15 @@ module payload_buffer
     if (!core_reset) begin
       assert (!(bank_write[0] && bank_read[0]));
       assert (!(bank_write[1] && bank_read[1]));
-      assert ((push_slot & slot_valid) == '0);
+      assert ((drain_push & slot_valid) == '0);
       assert ((drain_toggle & release_toggle) == '0);
       assert (9'(payload_alloc_pointer - release_pointer) <= 9'(PAYLOAD_LINES));
-      if (drain_push) begin
-        assert (ones(push_slot) == 3'(drain_entry.pieces_m1) + 3'd1);
-        assert (!drain_entry.atomic || (drain_entry.pieces_m1 == 2'd0 && entry_lines_m1[0] == 2'd0));
+      for (int port = 0; port < PORTS; port++) begin
+        if (drain_push[port]) begin
+          assert (drain_piece[port].opcode != MEDIA_READ);
+          assert (drain_piece[port].opcode != MEDIA_ATOMIC || drain_piece[port].lines == 2'd0);
+        end
+        assert (!(command_valid[port] && data_count[port] != 2'd0));
       end
       if (read_issue) begin
         assert (line_open(read_line));

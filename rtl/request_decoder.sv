@@ -187,13 +187,16 @@ module request_decoder
   logic [255:0]                            payload_write_data;
   logic [8:0]                              payload_alloc_pointer;
   logic [8:0]                              payload_free_lines;
-  logic                                    drain_push;
-  drain_entry_t                            drain_entry;
-  logic [2:0]                              drain_free_entries;
+  logic [PORTS-1:0]                        drain_push;
+  piece_t [PORTS-1:0]                      drain_piece;
+  logic [PORTS-1:0]                        drain_busy;
+  logic [PORTS-1:0]                        port_held;
+  logic [PORTS-1:0]                        port_waiting;
+  logic [PORTS-1:0]                        drain_command_valid;
+  logic [PORTS-1:0][BEAT_BITS-1:0]         drain_command_beat;
   logic                                    release_push;
   logic [7:0]                              release_first_line;
   logic [2:0]                              release_lines;
-  logic [PORTS-1:0]                        piece_done;
   logic                                    drain_idle;
 
   // media queues
@@ -348,11 +351,14 @@ module request_decoder
     .command_beat       (command_beat),
     .free_beats         (free_beats),
     .queue_empty        (queue_empty),
-    .drain_push         (drain_push),
-    .drain_entry        (drain_entry),
-    .drain_free_entries (drain_free_entries),
-    .piece_done         (piece_done),
-    .drain_idle         (drain_idle),
+    .drain_push          (drain_push),
+    .drain_piece         (drain_piece),
+    .drain_busy          (drain_busy),
+    .port_held           (port_held),
+    .port_waiting        (port_waiting),
+    .drain_command_valid (drain_command_valid),
+    .drain_command_beat  (drain_command_beat),
+    .drain_idle          (drain_idle),
     .release_push       (release_push),
     .release_first_line (release_first_line),
     .release_lines      (release_lines),
@@ -384,15 +390,18 @@ module request_decoder
     .payload_alloc_pointer (payload_alloc_pointer),
     .payload_free_lines    (payload_free_lines),
     .drain_push            (drain_push),
-    .drain_entry           (drain_entry),
-    .drain_free_entries    (drain_free_entries),
+    .drain_piece           (drain_piece),
+    .drain_busy            (drain_busy),
+    .port_held             (port_held),
+    .port_waiting          (port_waiting),
     .release_push          (release_push),
     .release_first_line    (release_first_line),
     .release_lines         (release_lines),
+    .command_valid         (drain_command_valid),
+    .command_beat          (drain_command_beat),
     .data_count            (data_count),
     .data_beats            (data_beats),
     .queue_free_beats      (free_beats),
-    .piece_done            (piece_done),
     .drain_idle            (drain_idle)
   );
 

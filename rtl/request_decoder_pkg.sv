@@ -127,22 +127,23 @@ package request_decoder_pkg;
   } descriptor_t;
 
   // ==========================================================================
-  // Decided write or atomic, stage T to the payload drain
+  // Piece of a request, stage T and the payload drain
   // ==========================================================================
 
-  // bank is the bank that holds an atomic's payload
+  // first_line and bank locate a write's or atomic's payload; bank is the
+  // bank that holds an atomic's payload
   typedef struct packed {
-    logic [1:0] port;
-    logic [1:0] lines_m1;
-    logic [7:0] first_line;
-    logic       bank;
+    logic [1:0]                 opcode;
+    logic [MEDIA_LINE_BITS-1:0] media_line;
+    logic [1:0]                 lines;
+    logic [9:0]                 tag;
+    logic [7:0]                 requester;
+    logic [3:0]                 atomic_op;
+    logic [1:0]                 piece;
+    logic [1:0]                 pieces_m1;
+    logic [7:0]                 first_line;
+    logic                       bank;
   } piece_t;
-
-  typedef struct packed {
-    logic                   atomic;
-    logic [1:0]             pieces_m1;
-    piece_t [PORTS-1:0]     piece;
-  } drain_entry_t;
 
   // ==========================================================================
   // Helpers
@@ -166,6 +167,21 @@ package request_decoder_pkg;
       OP_ATOMIC: payload_lines = 4'd1;
       default:   payload_lines = 4'd0;
     endcase
+  endfunction
+
+  // a read's command is its piece's last beat
+  function automatic logic [BEAT_BITS-1:0] command_beat_of(input piece_t piece);
+    command_beat_of                                        = '0;
+    command_beat_of[BEAT_KIND_LSB +: 2]                    = BEAT_COMMAND;
+    command_beat_of[BEAT_LAST_BIT]                         = piece.opcode == MEDIA_READ;
+    command_beat_of[BEAT_OPCODE_LSB +: 2]                  = piece.opcode;
+    command_beat_of[CMD_MEDIA_LINE_LSB +: MEDIA_LINE_BITS] = piece.media_line;
+    command_beat_of[CMD_LINES_LSB +: 2]                    = piece.lines;
+    command_beat_of[CMD_TAG_LSB +: 10]                     = piece.tag;
+    command_beat_of[CMD_REQUESTER_LSB +: 8]                = piece.requester;
+    command_beat_of[CMD_ATOMIC_OP_LSB +: 4]                = piece.atomic_op;
+    command_beat_of[CMD_PIECE_LSB +: 2]                    = piece.piece;
+    command_beat_of[CMD_PIECES_LSB +: 2]                   = piece.pieces_m1;
   endfunction
 
 endpackage

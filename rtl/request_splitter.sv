@@ -58,10 +58,13 @@ module request_splitter
   input  logic [PORTS-1:0]                     queue_empty,
 
   // payload buffer
-  output logic                                 drain_push,
-  output drain_entry_t                         drain_entry,
-  input  logic [2:0]                           drain_free_entries,
-  input  logic [PORTS-1:0]                     piece_done,
+  output logic [PORTS-1:0]                     drain_push,
+  output piece_t [PORTS-1:0]                   drain_piece,
+  input  logic [PORTS-1:0]                     drain_busy,
+  input  logic [PORTS-1:0]                     port_held,
+  output logic [PORTS-1:0]                     port_waiting,
+  input  logic [PORTS-1:0]                     drain_command_valid,
+  input  logic [PORTS-1:0][BEAT_BITS-1:0]      drain_command_beat,
   input  logic                                 drain_idle,
   output logic                                 release_push,
   output logic [7:0]                           release_first_line,
@@ -95,30 +98,6 @@ module request_splitter
       4'd7:    line_port = line_low[8:7];
       default: line_port = line_low[9:8];
     endcase
-  endfunction
-
-  function automatic logic [BEAT_BITS-1:0] command_of(
-    input logic                       write,
-    input logic [1:0]                 opcode,
-    input logic [MEDIA_LINE_BITS-1:0] media_line,
-    input logic [1:0]                 lines,
-    input logic [9:0]                 tag,
-    input logic [7:0]                 requester,
-    input logic [3:0]                 atomic_op,
-    input logic [1:0]                 piece,
-    input logic [1:0]                 pieces_m1
-  );
-    command_of                                        = '0;
-    command_of[BEAT_KIND_LSB +: 2]                    = BEAT_COMMAND;
-    command_of[BEAT_LAST_BIT]                         = ~write;
-    command_of[BEAT_OPCODE_LSB +: 2]                  = opcode;
-    command_of[CMD_MEDIA_LINE_LSB +: MEDIA_LINE_BITS] = media_line;
-    command_of[CMD_LINES_LSB +: 2]                    = lines;
-    command_of[CMD_TAG_LSB +: 10]                     = tag;
-    command_of[CMD_REQUESTER_LSB +: 8]                = requester;
-    command_of[CMD_ATOMIC_OP_LSB +: 4]                = atomic_op;
-    command_of[CMD_PIECE_LSB +: 2]                    = piece;
-    command_of[CMD_PIECES_LSB +: 2]                   = pieces_m1;
   endfunction
 
   function automatic logic [1:0] first_line_of(input logic [3:0] lines);
@@ -319,20 +298,6 @@ module request_splitter
   localparam int                           HOLD_COUNT_BITS   = $clog2(HOLD_DEPTH + 1);
   localparam logic [HOLD_POINTER_BITS-1:0] HOLD_LAST         = HOLD_POINTER_BITS'(HOLD_DEPTH - 1);
 
-  // the fields of a command beat, without its constant bits
-  typedef struct packed {
-    logic [1:0]                 opcode;
-    logic [MEDIA_LINE_BITS-1:0] media_line;
-    logic [1:0]                 lines;
-    logic [9:0]                 tag;
-    logic [7:0]                 requester;
-    logic [3:0]                 atomic_op;
-    logic [1:0]                 piece;
-    logic [1:0]                 pieces_m1;
-    logic [7:0]                 first_line;
-    logic                       bank;
-  } hold_entry_t;
-
   function automatic logic [HOLD_POINTER_BITS-1:0] hold_following(input logic [HOLD_POINTER_BITS-1:0] entry);
     if (entry == HOLD_LAST) begin
       hold_following = '0;
@@ -341,9 +306,9 @@ module request_splitter
     end
   endfunction
 
-  hold_entry_t                  s_out_entry     [PORTS];
-  hold_entry_t                  t_entry         [PORTS][HOLD_DEPTH];
-  hold_entry_t                  t_head          [PORTS];
+  piece_t                  s_out_entry     [PORTS];
+  piece_t                  t_entry         [PORTS][HOLD_DEPTH];
+  piece_t                  t_head          [PORTS];
   logic [HOLD_POINTER_BITS-1:0] t_write_pointer [PORTS];
   logic [HOLD_POINTER_BITS-1:0] t_read_pointer  [PORTS];
   logic [HOLD_COUNT_BITS-1:0]   t_count         [PORTS];
@@ -353,6 +318,8 @@ module request_splitter
   logic [PORTS-1:0]             t_nearly_full;
   logic [PORTS-1:0]             t_write;
   logic [PORTS-1:0]             t_push;
+  logic [PORTS-1:0]             t_enter;
+  logic [PORTS-1:0]             t_bypass;
 
   // An entry written at an edge is the head in the next cycle when its queue
   // was empty, so a read still reaches its media queue one cycle after S_out.
@@ -370,9 +337,15 @@ module request_splitter
       s_out_entry[port].bank       = s_out_payload_bank;
     end
 
+    // A write or atomic piece that finds its port's queue and drain slot
+    // empty goes straight to the slot, so that its command is sent in the
+    // cycle in which T would send a read's.
+    assign t_bypass[port] = s_out_valid[port] & (s_out_opcode != MEDIA_READ) & ~t_valid[port] & ~drain_busy[port];
+    assign t_enter[port]  = s_out_valid[port] & ~t_bypass[port];
+
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
-        if (s_out_valid[port] && t_write_pointer[port] == HOLD_POINTER_BITS'(entry)) begin
+        if (t_enter[port] && t_write_pointer[port] == HOLD_POINTER_BITS'(entry)) begin
           t_entry[port][entry] <= s_out_entry[port];
         end
       end
@@ -380,7 +353,7 @@ module request_splitter
 
     assign t_head[port]       = t_entry[port][t_read_pointer[port]];
     assign t_write[port]      = t_head[port].opcode != MEDIA_READ;
-    assign t_count_next[port] = t_count[port] + HOLD_COUNT_BITS'(s_out_valid[port])
+    assign t_count_next[port] = t_count[port] + HOLD_COUNT_BITS'(t_enter[port])
                               - HOLD_COUNT_BITS'(t_push[port]);
 
     // t_valid and the fullness flags are decoded from the next count, so
@@ -394,7 +367,7 @@ module request_splitter
         t_full[port]          <= 1'b0;
         t_nearly_full[port]   <= 1'b0;
       end else begin
-        if (s_out_valid[port]) begin
+        if (t_enter[port]) begin
           t_write_pointer[port] <= hold_following(t_write_pointer[port]);
         end
         if (t_push[port]) begin
@@ -412,57 +385,24 @@ module request_splitter
   // Stage T, push
   // ==========================================================================
 
-  logic [PORTS-1:0]            free_some;
-  logic [PORTS-1:0]            t_locked;
-  logic [PORTS-1:0]            t_pushable;
-  logic [PORTS-1:0]            t_read_push;
-  logic [PORTS-1:0]            t_write_ready;
-  logic [1:0]                  write_pointer;
-  logic [1:0]                  write_choice;
-  logic                        write_any;
-  logic [PORTS-1:0]            write_push;
-  logic [PORTS-1:0][PORTS-1:0] write_ahead;
+  logic [PORTS-1:0] free_some;
+  logic [PORTS-1:0] t_read_push;
+  logic [PORTS-1:0] t_write_push;
 
-  // A write or atomic piece is queued together with its own drain entry, one
-  // piece a cycle, round robin among the ready ports. Pieces of one request
-  // do not wait for each other, because each port drains on its own. A port
-  // is served when no ready port lies between the pointer and it.
+  // A write or atomic piece moves to its port's drain slot, which sends its
+  // command with the first half-line read, so a port is held only while the
+  // drain serves it. Every port moves in the same cycle. A read waits until
+  // the port's slot is empty and its last data beats are queued, so that no
+  // beat comes between a write's command and its data and every port keeps
+  // the order of T.
   for (genvar port = 0; port < PORTS; port++) begin : g_push
-    assign free_some[port]     = |free_beats[port];
-    assign t_pushable[port]    = t_valid[port] & ~t_locked[port] & free_some[port];
-    assign t_read_push[port]   = t_pushable[port] & ~t_write[port];
-    assign t_write_ready[port] = t_write[port] & t_pushable[port] & (drain_free_entries != 3'd0);
-
-    for (genvar other = 0; other < PORTS; other++) begin : g_ahead
-      assign write_ahead[port][other] = (2'(other) - write_pointer) < (2'(port) - write_pointer);
-    end
-
-    assign write_push[port] = t_write_ready[port] & ~|(t_write_ready & write_ahead[port]);
+    assign free_some[port]    = |free_beats[port];
+    assign t_read_push[port]  = t_valid[port] & ~t_write[port] & ~port_held[port] & free_some[port];
+    assign t_write_push[port] = t_valid[port] & t_write[port] & ~drain_busy[port];
   end
 
-  always_comb begin
-    write_any    = |t_write_ready;
-    write_choice = 2'd0;
-    for (int port = 0; port < PORTS; port++) begin
-      if (write_push[port]) begin
-        write_choice = 2'(port);
-      end
-    end
-  end
-
-  assign t_push = t_read_push | write_push;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      t_locked      <= '0;
-      write_pointer <= 2'd0;
-    end else begin
-      t_locked <= (t_locked & ~piece_done) | write_push;
-      if (write_any) begin
-        write_pointer <= write_choice + 2'd1;
-      end
-    end
-  end
+  assign t_push       = t_read_push | t_write_push;
+  assign port_waiting = t_valid;
 
   // ==========================================================================
   // Stage T credit, for a request that S issues in this cycle
@@ -555,27 +495,13 @@ module request_splitter
   // Commands and drain entry
   // ==========================================================================
 
+  // while the port's drain slot is full, only the drain sends commands
   for (genvar port = 0; port < PORTS; port++) begin : g_command
-    assign command_valid[port] = t_push[port];
-    assign command_beat[port]  = command_of(t_write[port], t_head[port].opcode, t_head[port].media_line,
-                                            t_head[port].lines, t_head[port].tag, t_head[port].requester,
-                                            t_head[port].atomic_op, t_head[port].piece, t_head[port].pieces_m1);
+    assign command_valid[port] = t_read_push[port] | drain_command_valid[port];
+    assign command_beat[port]  = drain_busy[port] ? drain_command_beat[port] : command_beat_of(t_head[port]);
+    assign drain_push[port]    = t_write_push[port] | t_bypass[port];
+    assign drain_piece[port]   = t_bypass[port] ? s_out_entry[port] : t_head[port];
   end
-
-  logic       write_atomic;
-  logic [1:0] write_lines;
-  logic [7:0] write_first_line;
-  logic       write_bank;
-  piece_t     drain_piece;
-
-  // one piece an entry, in piece[0]
-  assign write_atomic     = t_head[write_choice].opcode == MEDIA_ATOMIC;
-  assign write_lines      = t_head[write_choice].lines;
-  assign write_first_line = t_head[write_choice].first_line;
-  assign write_bank       = t_head[write_choice].bank;
-  assign drain_piece      = {write_choice, write_lines, write_first_line, write_bank};
-  assign drain_push       = write_any;
-  assign drain_entry      = {write_atomic, 2'd0, {(PORTS - 1){$bits(piece_t)'(0)}}, drain_piece};
 
   // ==========================================================================
   // Status
@@ -597,17 +523,18 @@ module request_splitter
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       for (int port = 0; port < PORTS; port++) begin
-        assert (!(s_out_valid[port] && t_count[port] == HOLD_COUNT_BITS'(HOLD_DEPTH) && !t_push[port]));
+        assert (!(t_enter[port] && t_count[port] == HOLD_COUNT_BITS'(HOLD_DEPTH) && !t_push[port]));
+        assert (!(t_bypass[port] && t_write_push[port]));
         assert (t_count[port] <= HOLD_COUNT_BITS'(HOLD_DEPTH));
         assert (t_valid[port] == (t_count[port] != '0));
         assert (t_full[port] == (t_count[port] == HOLD_COUNT_BITS'(HOLD_DEPTH)));
         assert (t_nearly_full[port] == (t_count[port] >= HOLD_COUNT_BITS'(HOLD_DEPTH - 1)));
         assert (!(t_push[port] && !t_valid[port]));
-        assert (!(piece_done[port] && !t_locked[port]));
-        assert (!(t_push[port] && !free_some[port]));
-        assert (!(t_push[port] && t_locked[port]));
+        assert (!(t_read_push[port] && !free_some[port]));
+        assert (!(t_read_push[port] && port_held[port]));
+        assert (!(t_read_push[port] && drain_command_valid[port]));
+        assert (!(drain_command_valid[port] && !drain_busy[port]));
       end
-      assert (!(drain_push && drain_free_entries == 3'd0));
       assert (!(s_lookup && (s_hit & (s_hit - 4'd1)) != 4'd0));
       assert (!(s_valid && s_accept && s_gap_nack));
     end
