@@ -70,7 +70,10 @@ module payload_buffer
   // Every cycle the oldest slot is read whose port has room for its beats
   // and whose bank is not written in this cycle. Slots with commands waiting
   // behind them in stage T go first, because their ports carry nothing else
-  // until the slot is empty. A slot reads its line's
+  // until the slot is empty. Among those, a slot that has read the first
+  // half of a line goes before one that starts a line. A line is then read
+  // in two successive cycles, which the parser's alternating writes leave
+  // free, and its port is served in bursts that a four-entry queue absorbs. A slot reads its line's
   // halves from bank 0 and then bank 1, and an atomic reads the bank that
   // the parser chose for it. Room counts the beats that enter the queue in
   // this cycle and the next, from the registered free count.
@@ -80,6 +83,8 @@ module payload_buffer
   logic [PORTS-1:0]       bank_free;
   logic [PORTS-1:0]       eligible;
   logic [PORTS-1:0]       urgent;
+  logic [PORTS-1:0]       class_eligible;
+  logic [PORTS-1:0]       mid_line;
   logic [PORTS-1:0]       candidate;
   logic [PORTS-1:0]       choice;
   logic                   read_issue;
@@ -105,8 +110,10 @@ module payload_buffer
   end
 
   assign eligible  = slot_valid & credit_ok & bank_free;
-  assign urgent    = eligible & port_waiting;
-  assign candidate = (urgent != '0) ? urgent : eligible;
+  assign urgent         = eligible & port_waiting;
+  assign class_eligible = (urgent != '0) ? urgent : eligible;
+  assign mid_line       = class_eligible & slot_half;
+  assign candidate      = (mid_line != '0) ? mid_line : class_eligible;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin

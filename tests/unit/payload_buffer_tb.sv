@@ -38,16 +38,19 @@ module payload_buffer_tb;
   logic [255:0]                         payload_write_data;
   logic [8:0]                           payload_alloc_pointer;
   logic [8:0]                           payload_free_lines;
-  logic                                 drain_push;
-  drain_entry_t                         drain_entry;
-  logic [2:0]                           drain_free_entries;
+  logic [PORTS-1:0]                     drain_push;
+  piece_t [PORTS-1:0]                   drain_piece;
+  logic [PORTS-1:0]                     drain_busy;
+  logic [PORTS-1:0]                     port_held;
+  logic [PORTS-1:0]                     port_waiting;
+  logic [PORTS-1:0]                     drain_command_valid;
+  logic [PORTS-1:0][BEAT_BITS-1:0]      drain_command_beat;
   logic                                 release_push;
   logic [7:0]                           release_first_line;
   logic [2:0]                           release_lines;
   logic [PORTS-1:0][1:0]                data_count;
   logic [PORTS-1:0][2*BEAT_BITS-1:0]    data_beats;
   logic [PORTS-1:0][FREE_BITS-1:0]      queue_free_beats;
-  logic [PORTS-1:0]                     piece_done;
   logic                                 drain_idle;
   logic [PORTS-1:0]                     command_valid;
   logic [PORTS-1:0][BEAT_BITS-1:0]      command_beat;
@@ -68,15 +71,18 @@ module payload_buffer_tb;
     .payload_alloc_pointer (payload_alloc_pointer),
     .payload_free_lines    (payload_free_lines),
     .drain_push            (drain_push),
-    .drain_entry           (drain_entry),
-    .drain_free_entries    (drain_free_entries),
+    .drain_piece           (drain_piece),
+    .drain_busy            (drain_busy),
+    .port_held             (port_held),
+    .port_waiting          (port_waiting),
     .release_push          (release_push),
     .release_first_line    (release_first_line),
     .release_lines         (release_lines),
+    .command_valid         (drain_command_valid),
+    .command_beat          (drain_command_beat),
     .data_count            (data_count),
     .data_beats            (data_beats),
     .queue_free_beats      (queue_free_beats),
-    .piece_done            (piece_done),
     .drain_idle            (drain_idle)
   );
 
@@ -354,11 +360,12 @@ module payload_buffer_tb;
   // ==========================================================================
 
   // WHOLE = 0 follows the splitter: S puts each piece into a hold queue of
-  // its port, and T pushes a port's head when the port is not held by a
-  // piece in the drain and its media queue has a free beat, one write or
-  // atomic piece a cycle, each in its own drain entry. WHOLE = 1 issues every
-  // piece of a request in one cycle and one drain entry, when all its ports
-  // are free.
+  // its port. A read at the head moves to the media queue when the port is
+  // not held by the drain and the queue has a free beat, and a write or
+  // atomic at the head moves to the port's drain slot when the slot is
+  // empty, every port in the same cycle. WHOLE = 1 issues every piece of a
+  // request in one cycle, reads to their queues and writes to their slots,
+  // when all its ports are free.
 
   localparam int EXPECT_DEPTH = 1024;
   localparam int HOLD_DEPTH   = 4;
@@ -366,21 +373,25 @@ module payload_buffer_tb;
   logic [BEAT_BITS-1:0] expected_beat [PORTS][EXPECT_DEPTH];
   int                   expected_head [PORTS];
   int                   expected_tail [PORTS];
-  logic [PORTS-1:0]     port_locked;
   int                   next_decision;
   int                   stall_cycles;
   int                   lock_stalls;
   int                   credit_stalls;
 
-  function automatic logic [BEAT_BITS-1:0] command_of(input int packet, input int piece);
-    logic [1:0] opcode;
-    opcode = packet_kind[packet] == KIND_READ ? MEDIA_READ : packet_kind[packet] == KIND_WRITE ? MEDIA_WRITE : MEDIA_ATOMIC;
-    command_of = {BEAT_COMMAND, packet_kind[packet] == KIND_READ, opcode, 11'd0, 96'd0, 16'(packet), 16'(piece)};
+  // the packet and piece numbers travel in the media line field
+  function automatic piece_t piece_of(input int packet, input int piece);
+    piece_of            = '0;
+    piece_of.opcode     = packet_kind[packet] == KIND_READ ? MEDIA_READ
+                          : packet_kind[packet] == KIND_WRITE ? MEDIA_WRITE : MEDIA_ATOMIC;
+    piece_of.media_line = MEDIA_LINE_BITS'({16'(packet), 16'(piece)});
+    piece_of.lines      = 2'(piece_lines[packet][piece] - 1);
+    piece_of.first_line = 8'(packet_first_line[packet] + piece_offset[packet][piece]);
+    piece_of.bank       = packet_bank[packet];
   endfunction
 
   // beats that a port must carry for one piece, in order
   task automatic expect_piece(input int port, input int packet, input int piece);
-    expected_beat[port][expected_tail[port]%EXPECT_DEPTH] = command_of(packet, piece);
+    expected_beat[port][expected_tail[port]%EXPECT_DEPTH] = command_beat_of(piece_of(packet, piece));
     expected_tail[port]++;
     if (packet_kind[packet] == KIND_WRITE) begin
       for (int beat = 0; beat < 4 * piece_lines[packet][piece]; beat++) begin
@@ -398,117 +409,82 @@ module payload_buffer_tb;
     end
   endtask
 
-  function automatic logic [1:0] lines_m1_of(input int packet, input int piece);
-    lines_m1_of = 2'(piece_lines[packet][piece] - 1);
-  endfunction
-
-  function automatic logic [7:0] first_line_of(input int packet, input int piece);
-    first_line_of = 8'(packet_first_line[packet] + piece_offset[packet][piece]);
-  endfunction
-
   // hold queues and stage T, combinational on registered state like the splitter
   int                              hold_packet [PORTS][HOLD_DEPTH];
   int                              hold_piece [PORTS][HOLD_DEPTH];
   int                              hold_count [PORTS];
   int                              hold_read [PORTS];
-  int                              write_turn;
   logic [PORTS-1:0]                hold_command_valid;
   logic [PORTS-1:0][BEAT_BITS-1:0] hold_command_beat;
-  logic                            hold_drain_push;
-  drain_entry_t                    hold_drain_entry;
-  logic [PORTS-1:0]                hold_write_push;
+  logic [PORTS-1:0]                hold_drain_push;
+  piece_t [PORTS-1:0]              hold_drain_piece;
   logic [PORTS-1:0]                whole_command_valid;
   logic [PORTS-1:0][BEAT_BITS-1:0] whole_command_beat;
-  logic                            whole_drain_push;
-  drain_entry_t                    whole_drain_entry;
+  logic [PORTS-1:0]                whole_drain_push;
+  piece_t [PORTS-1:0]              whole_drain_piece;
 
   always @* begin
-    int chosen;
     hold_command_valid = '0;
     hold_command_beat  = '0;
-    hold_write_push    = '0;
-    hold_drain_push    = 1'b0;
-    hold_drain_entry   = '0;
-    chosen             = -1;
-    for (int step = 0; step < PORTS; step++) begin
-      int port;
+    hold_drain_push    = '0;
+    hold_drain_piece   = '0;
+    for (int port = 0; port < PORTS; port++) begin
       int packet;
-      port   = (write_turn + step) % PORTS;
       packet = hold_packet[port][hold_read[port]];
-      if (!core_reset && hold_count[port] > 0 && !port_locked[port] && queue_free_beats[port] != '0) begin
+      if (!core_reset && hold_count[port] > 0) begin
         if (packet_kind[packet] == KIND_READ) begin
-          hold_command_valid[port] = 1'b1;
-          hold_command_beat[port]  = command_of(packet, hold_piece[port][hold_read[port]]);
-        end else if (chosen < 0 && drain_free_entries != 3'd0) begin
-          chosen                   = port;
-          hold_command_valid[port] = 1'b1;
-          hold_command_beat[port]  = command_of(packet, hold_piece[port][hold_read[port]]);
-          hold_write_push[port]    = 1'b1;
-          hold_drain_push          = 1'b1;
-          hold_drain_entry.atomic  = packet_kind[packet] == KIND_ATOMIC;
-          hold_drain_entry.piece[0] = {2'(port), lines_m1_of(packet, hold_piece[port][hold_read[port]]),
-                                       first_line_of(packet, hold_piece[port][hold_read[port]]), packet_bank[packet]};
+          if (!port_held[port] && queue_free_beats[port] != '0) begin
+            hold_command_valid[port] = 1'b1;
+            hold_command_beat[port]  = command_beat_of(piece_of(packet, hold_piece[port][hold_read[port]]));
+          end
+        end else if (!drain_busy[port]) begin
+          hold_drain_push[port]  = 1'b1;
+          hold_drain_piece[port] = piece_of(packet, hold_piece[port][hold_read[port]]);
         end
       end
+      port_waiting[port] = !WHOLE && hold_count[port] > 0;
     end
   end
 
-  assign command_valid = WHOLE ? whole_command_valid : hold_command_valid;
-  assign command_beat  = WHOLE ? whole_command_beat : hold_command_beat;
+  assign command_valid = (WHOLE ? whole_command_valid : hold_command_valid) | drain_command_valid;
   assign drain_push    = WHOLE ? whole_drain_push : hold_drain_push;
-  assign drain_entry   = WHOLE ? whole_drain_entry : hold_drain_entry;
+  assign drain_piece   = WHOLE ? whole_drain_piece : hold_drain_piece;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_command
+    assign command_beat[port] = drain_busy[port] ? drain_command_beat[port]
+                              : WHOLE ? whole_command_beat[port] : hold_command_beat[port];
+  end
 
   always @(posedge clk) begin
     logic                              can_issue;
-    logic [PORTS-1:0]                  locked;
-    int                                pieces_in_flight;
     logic [PORTS-1:0]                  new_command;
     logic [PORTS-1:0][BEAT_BITS-1:0]   new_beat;
-    logic                              new_drain;
-    drain_entry_t                      new_entry;
-    logic [1:0]                        new_port [PORTS];
-    logic [1:0]                        new_lines_m1 [PORTS];
-    logic [7:0]                        new_first_line [PORTS];
+    logic [PORTS-1:0]                  new_drain;
+    piece_t [PORTS-1:0]                new_piece;
     logic                              new_release;
     int                                packet;
 
     new_command = '0;
     new_beat    = '0;
-    new_drain   = 1'b0;
-    new_entry   = '0;
-    for (int piece = 0; piece < PORTS; piece++) begin
-      new_port[piece]       = '0;
-      new_lines_m1[piece]   = '0;
-      new_first_line[piece] = '0;
-    end
+    new_drain   = '0;
+    new_piece   = '0;
     new_release = 1'b0;
     packet      = next_decision;
 
-    // pushes of the hold queues in this cycle
+    // moves out of the hold queues in this cycle
     if (!WHOLE) begin
-      locked = (port_locked & ~piece_done) | hold_write_push;
       for (int port = 0; port < PORTS; port++) begin
-        if (hold_command_valid[port]) begin
+        if (hold_command_valid[port] || hold_drain_push[port]) begin
           expect_piece(port, hold_packet[port][hold_read[port]], hold_piece[port][hold_read[port]]);
           hold_read[port]  = (hold_read[port] + 1) % HOLD_DEPTH;
           hold_count[port] = hold_count[port] - 1;
         end
       end
-      if (hold_drain_push) begin
-        for (int port = 0; port < PORTS; port++) begin
-          if (hold_write_push[port]) begin
-            write_turn <= (port + 1) % PORTS;
-          end
-        end
-      end
-    end else begin
-      locked = port_locked & ~piece_done;
     end
 
     if (!core_reset && packet < packets && packet_ready_cycle[packet] <= cycle && packet_ready_cycle[packet] > 0) begin
       can_issue = 1'b1;
       if (!packet_drop[packet]) begin
-        pieces_in_flight = whole_drain_push ? int'(whole_drain_entry.pieces_m1) + 1 : 0;
         for (int piece = 0; piece < packet_pieces[packet]; piece++) begin
           int port;
           port = int'(piece_port[packet][piece]);
@@ -517,17 +493,13 @@ module payload_buffer_tb;
               can_issue = 1'b0;
               credit_stalls++;
             end
-          end else if (locked[port]) begin
+          end else if (port_held[port] || whole_drain_push[port] || whole_command_valid[port]) begin
             can_issue = 1'b0;
             lock_stalls++;
-          end else if (int'(queue_free_beats[port]) - int'(data_count[port]) - int'(whole_command_valid[port]) < 1) begin
+          end else if (int'(queue_free_beats[port]) < 1) begin
             can_issue = 1'b0;
             credit_stalls++;
           end
-        end
-        if (WHOLE && packet_kind[packet] != KIND_READ
-            && int'(drain_free_entries) - pieces_in_flight < packet_pieces[packet]) begin
-          can_issue = 1'b0;
         end
       end
       if (can_issue) begin
@@ -546,24 +518,16 @@ module payload_buffer_tb;
         end else begin
           for (int piece = 0; piece < packet_pieces[packet]; piece++) begin
             int port;
-            port              = int'(piece_port[packet][piece]);
-            new_command[port] = 1'b1;
-            new_beat[port]    = command_of(packet, piece);
+            port = int'(piece_port[packet][piece]);
             expect_piece(port, packet, piece);
-            if (packet_kind[packet] != KIND_READ) begin
-              locked[port] = 1'b1;
+            if (packet_kind[packet] == KIND_READ) begin
+              new_command[port] = 1'b1;
+              new_beat[port]    = command_beat_of(piece_of(packet, piece));
+            end else begin
+              new_drain[port] = 1'b1;
+              new_piece[port] = piece_of(packet, piece);
             end
-            new_port[piece]       = piece_port[packet][piece];
-            new_lines_m1[piece]   = lines_m1_of(packet, piece);
-            new_first_line[piece] = first_line_of(packet, piece);
           end
-          new_entry.piece[0]  = {new_port[0], new_lines_m1[0], new_first_line[0], packet_bank[packet]};
-          new_entry.piece[1]  = {new_port[1], new_lines_m1[1], new_first_line[1], packet_bank[packet]};
-          new_entry.piece[2]  = {new_port[2], new_lines_m1[2], new_first_line[2], packet_bank[packet]};
-          new_entry.piece[3]  = {new_port[3], new_lines_m1[3], new_first_line[3], packet_bank[packet]};
-          new_entry.atomic    = packet_kind[packet] == KIND_ATOMIC;
-          new_entry.pieces_m1 = 2'(packet_pieces[packet] - 1);
-          new_drain           = packet_kind[packet] != KIND_READ;
         end
         next_decision <= next_decision + 1;
       end else begin
@@ -571,11 +535,10 @@ module payload_buffer_tb;
       end
     end
 
-    port_locked         <= core_reset ? '0 : locked;
     whole_command_valid <= new_command;
     whole_command_beat  <= new_beat;
     whole_drain_push    <= new_drain;
-    whole_drain_entry   <= new_entry;
+    whole_drain_piece   <= new_piece;
     release_push        <= new_release;
     release_first_line  <= 8'(packet_first_line[packet]);
     release_lines       <= 3'(payload_line_count(packet));
@@ -611,8 +574,8 @@ module payload_buffer_tb;
         received++;
       end
     end
-    if (!core_reset && $isunknown({data_count, piece_done, drain_free_entries, payload_free_lines, drain_idle,
-                                   media_valid, queue_free_beats, queue_empty})) begin
+    if (!core_reset && $isunknown({data_count, drain_busy, port_held, drain_command_valid, payload_free_lines,
+                                   drain_idle, media_valid, queue_free_beats, queue_empty})) begin
       $display("ERROR cycle %0d: unknown control output", cycle);
       errors++;
     end
@@ -648,7 +611,6 @@ module payload_buffer_tb;
     reads_issued    = 0;
     conflicts       = 0;
     ingress_done    = 1'b0;
-    write_turn      = 0;
     for (int port = 0; port < PORTS; port++) begin
       expected_head[port] = 0;
       expected_tail[port] = 0;
