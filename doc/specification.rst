@@ -261,17 +261,18 @@ S issues every piece of a request in one cycle into stage T, which keeps a
 five-entry command queue for each port beside its media queue. S counts a
 port's room from registers only: the entries held plus the piece on its way
 from S must stay below five, and commands that leave T in the same cycle are
-not counted. T moves the oldest command of a port into its media queue when
-the queue has a free beat and the port is not locked. Read commands of every
-port move in the same cycle, but T hands at most one write or atomic command a
-cycle to the payload drain, taking the ports in turn. The four pieces of a write
-split over four ports therefore reach their ports in four successive cycles. A
-write's or an atomic's command locks its port until the piece's last data beat is queued, and in the
-cycle T queues such a command it hands the piece to the payload drain. The
-drain therefore never sees a piece before its command, and a write's command
-and its data beats enter the port's queue back to back with no other beat
-between them. A later request's command waits in T while the port is locked,
-so S can go on deciding.
+not counted. In every cycle T moves the oldest command of each port that can
+go. A read moves into the media queue when the queue has a free beat and the
+port is not held. A write or atomic piece moves into the port's slot in the
+payload drain when the slot is empty, and a piece that finds both the command
+queue and the slot empty goes to the slot straight from S. The drain sends the
+piece's command with its first payload read and its data beats from the next
+cycle on (section 2.8). A port is held from the cycle its piece enters the
+slot until the cycle its last data beat is queued. A write's command and its
+data beats therefore enter the port's queue with no other beat between them,
+and every port receives its commands in the order of T. Ports do not wait for
+each other, so the pieces of one request can reach their ports in different
+cycles. An uncontended piece of any kind raises ``mediaN_valid`` in cycle 6.
 
 Each media beat is 144 bits, a 16-bit control field above 128 data bits, as the
 following table gives.
@@ -314,18 +315,19 @@ reset. The bank travels with the atomic's descriptor to the drain. The parser
 realigns payload slots into these half-lines, so it writes at most one bank a
 cycle, and the banks alternate while write payload or atomics stream in.
 
-The drain reads one half-line a cycle from the bank that is not being written,
-and turns it into two data beats. It alternates between the two oldest decided
-pieces that go to different ports, and switches pieces only between lines, so
-its reads also alternate banks and settle opposite the writes. An atomic is
-read from its own bank. Between lines, when the preferred piece's bank is
-being written, the other of the two oldest pieces is read instead if its bank
-is free. A cycle with no
-write flips the relative phase, so the next read waits one cycle and then runs
-opposite again. While writes are dense the drain therefore matches the write
-rate and never exceeds it, and the buffer absorbs any lag. Payload of a
-dropped or NACKed packet is released without being read. Line slots are
-released in allocation order.
+The drain holds one piece for each port. In every cycle it reads one
+half-line of one piece from the bank that is not being written, and turns it
+into two data beats, or one for an atomic. A line is read from bank 0 and then
+bank 1, and an atomic from its own bank. A piece can be read when its port's
+queue has room for the beats that enter in this cycle and the next, counted
+from the registered free count: the command beat with the first read, the beats
+still on their way, and the beats of this read. Among the pieces that can be
+read, the drain takes first those whose ports have commands waiting in T, then
+those that have read the first half of a line, then the oldest. A line's two
+reads therefore come in successive cycles, which the parser's alternating
+writes leave free, and a port's queue receives four beats in two cycles.
+Payload of a dropped or NACKed packet is released without being read. Line
+slots are released in allocation order.
 
 2.9 Completion port
 -------------------
@@ -633,24 +635,27 @@ there.
 7.4 Media queues
 ----------------
 
-Each media queue takes up to two beats a cycle and sends one. At line rate the
-drain reads one half-line (two beats) a cycle and alternates between pieces on
-two ports a line at a time, so a port receives four beats in two cycles and
-then none for two. Its queue swings by two beats while its port sends a beat
-every cycle.
+Each media queue takes up to two beats a cycle and sends one. The drain
+serves a port a line at a time, four beats in two successive cycles, and
+counts the queue's room from the free count registered a cycle earlier
+without the beat that the port sends in the current cycle, since that beat
+depends on the late ``mediaN_ready``. A port that sends a beat every cycle
+while the drain serves it every fourth cycle holds two, one, two and three
+beats at the starts of the cycles. Its first read needs room for two beats and
+the second for four, which a queue of four entries and the head register
+(five beats) gives, and the port never runs dry. Peak throughput therefore
+does not depend on the depth from 4 to 12.
 
-S checks room in the five-entry command queues of stage T, and T checks the
-media queue's free beats, so neither check waits on the other in one cycle.
-A write's command locks its port until its last data beat is queued, and later
-commands for that port wait in T while S goes on deciding. The five entries
-cover the longest lock of the workload, a 4-line write to one port, for which
-the bench measured 256.6 Gb/s with one entry, 270.4 with four and 271.0 with
-five (lowest of seeds 1 to 12 at queue depths 4, 8 and 12, workload run built
-aside). Under writes the media queue's entries hold the two-beat swing, and a
-deeper media queue only rides out longer pauses of ``mediaN_ready``. Peak throughput therefore does not depend on the depth, which
-can be set from 4 to 12 (``MEDIA_QUEUE_DEPTH``, planned 8). The bench may not
-override the parameter, so the rate at depths 4 and 12 is measured by the same
-workload run built with the depth changed.
+A port's later commands wait in T while its drain slot holds a piece, so S can
+go on deciding for the other ports. With five entries a port, every stream of
+the workload run (section 7.1) runs at line rate.
+
+``MEDIA_QUEUE_DEPTH`` is 8, as planned. The four entries beyond the least
+that line rate needs take the beats that the drain has read for a port while
+``mediaN_ready`` is low, so that short pauses of a media controller do not
+hold the drain and the ingress. The bench may not override the parameter, so
+the rate at other depths is measured by the same workload run built with the
+depth changed.
 
 7.5 Completion queue
 --------------------
