@@ -596,17 +596,57 @@ tree must meet these budgets in A0.
 
 The ingress port takes one 256-bit flit a cycle, so its peak rate is
 256 bits / 943 ps = 271.5 Gb/s. An x8 link at 32 GT/s carries 8 x 32 = 256 Gb/s,
-which leaves 6% in hand. The target of 271 Gb/s requires the workload run to
-transfer a flit in at least 99.8% of its measured cycles (271 / 271.5).
+which leaves 6% in hand. The target of 271 Gb/s requires every stream of the
+workload run to transfer a flit in at least 99.8% of its measured cycles
+(271 / 271.5). A stream must meet it whenever its load on every media port
+stays below one beat a cycle (section 2.7). The load counts one beat for a
+read piece, 1 + 4 *n* beats for a write piece of *n* lines and two beats for an
+atomic, with one flit a cycle at the ingress port.
 
-The workload run measures four streams in turn: reads, writes and atomics of
-every length spread over the ports at 64 B and at 4 KB interleave, atomics
-alone spread over the four ports, and atomics alternating with 1-line writes
-on two ports. ``FIGURE ingress_gbps`` is taken over all four. The last two
-streams also print their own figures (``ingress_gbps_atomics`` and
-``ingress_gbps_atomics_writes``), since one of them alone could fall short
-while the total still passes. In the fourth stream each pair of packets swaps
-its two ports, so that a port carries seven beats in eight cycles.
+Each stream is sent with every ``mediaN_ready`` high, a warm cache and packets
+back to back, with at most one start a flit as at line rate. All but the first
+two repeat a fixed pattern to about 1,000 flits, with random addresses on the
+stated ports. The port of a request is that of its first line, and at 4 KB and
+16 KB every request stays inside one granule. The streams are the following:
+
+* ``spread_64b`` and ``spread_4kb``: 700 reads, writes and atomics of every
+  length at INTERLEAVE 0 and 6, each starting on the port after the last port
+  of the one before.
+* ``atomics``: atomics on ports 0 to 3 in turn.
+* ``atomics_writes``: an atomic to port 0, a 1-line write to port 1, an atomic
+  to port 1 and a 1-line write to port 0, so that a port carries seven beats in
+  eight cycles.
+* ``atomics_ports_1_3``: atomics alternating between ports 1 and 3, 0.8 beats a
+  cycle on each.
+* ``write4_atomic_port0`` to ``write4_atomic_port3``: a 4-line write from
+  port 0 at INTERLEAVE 0, then an atomic to port 0, 1, 2 or 3.
+* ``write3_atomic_port0`` to ``write3_atomic_port2``: a 3-line write from
+  port 0, then an atomic to port 0, 1 or 2.
+* ``mix_64b_1`` to ``mix_64b_12``: at INTERLEAVE 0, random patterns of three to
+  eight reads, writes and atomics drawn from the run's seed, each holding all
+  three kinds and staying under 0.9 beats a cycle on every port.
+* ``writes_16kb_ports_0_1`` and the five other pairs of ports: 4-line writes
+  alternating between the two ports at INTERLEAVE 8.
+* ``writes_atomics_4kb_port0`` and ``writes_atomics_4kb_port1``: at
+  INTERLEAVE 6, a 4-line write to port *p*, two atomics to port *p* + 1, a
+  4-line write to port *p* + 2 and two atomics to port *p* + 3. With *p* = 2
+  or 3 the stream is the same, half a period later.
+
+The first 200 flits of a stream are not measured, because it starts with empty
+queues. A pattern stream is measured between the first packets of two of its
+periods, a multiple of four periods apart. Its cycles are counted both between
+the edges that take those packets' last flits and between the edges that send
+their last media beats, and the larger count is used. The count at the media
+ports shows a lag that the queues inside the block would otherwise hide by
+taking it up, with ``ingress_ready`` high, until the stream ends. The two
+spread streams do not repeat, so they are measured at the ingress port alone,
+from the 201st flit to the last, where such a lag stays hidden.
+
+Each stream prints ``FIGURE ingress_gbps_NAME``, and a stream below 99.8% is
+an error of the run. ``FIGURE ingress_gbps`` is the lowest stream's figure,
+which the target judges. ``make bench-depth DEPTH=n`` builds the same run with
+``MEDIA_QUEUE_DEPTH`` set to *n* and runs it with seeds 1 to 4. It fails when
+a run fails or when its lowest stream is below 271.0 Gb/s.
 
 7.2 Read latency
 ----------------

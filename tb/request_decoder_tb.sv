@@ -323,8 +323,6 @@ module request_decoder_tb;
   longint measure_flits     = 0;
   longint measure_first     = 0;
   longint measure_last      = 0;
-  longint measured_flits    = 0;
-  longint measured_cycles   = 0;
   bit     measure_valid_gap = 0;
 
   function automatic void stream_idle_slot();
@@ -1247,8 +1245,6 @@ module request_decoder_tb;
       measuring = 0;
       if (measure_valid_gap)
         error($sformatf("%s: ingress_valid fell inside the measured window", where));
-      measured_flits  += measure_flits;
-      measured_cycles += measure_last - measure_first + 1;
       note($sformatf("%s: %0d flits in %0d cycles (%.1f Gb/s)", where, measure_flits,
                      measure_last - measure_first + 1,
                      256.0 * measure_flits / ((measure_last - measure_first + 1) * period_ns)));
@@ -1289,23 +1285,6 @@ module request_decoder_tb;
       end
     endfunction
 
-    // atomics alone over all four ports, or alternating with 1-line writes
-    // on two ports, each pair swapping the ports so that every port
-    // carries seven beats in eight cycles
-    function void atomic_traffic(int count, page_t pages [$], int first_requester, int requesters,
-                                 bit with_writes);
-      for (int i = 0; i < count; i++) begin
-        bit            write     = with_writes && (i % 2 == 1);
-        logic [3:0]    opcode    = write ? OPCODE_WRITE : OPCODE_ATOMIC;
-        int            port      = with_writes ? (i / 2 + i) % 2 : spread_port;
-        int            requester = first_requester + i % requesters;
-        page_t         page      = pages[random_range(0, pages.size() - 1)];
-        line_address_t address   = line_at(page, offset_for_port(port, 1));
-        send(request(opcode, requester, 1, address));
-        spread_port = (port + 1) % 4;
-      end
-    endfunction
-
     function void interleave_blind_traffic(int count, int first_requester);
       for (int i = 0; i < count; i++) begin
         int            kind    = random_range(0, 2);
@@ -1321,6 +1300,117 @@ module request_decoder_tb;
         send(request(OPCODE_READ, requester, 1, line_at(pages[i], random_range(0, 32767))));
       wait_quiet("warm-up");
     endtask
+
+    // ------------------------------------------------------------------------
+    // Repeating patterns of the workload run
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+      logic [3:0] opcode;
+      int         lines;
+      int         port;
+    } pattern_packet_t;
+
+    // The port is that of the request's first line. A request stays inside
+    // one granule where the granule holds it, so at INTERLEAVE 0 its lines go
+    // to successive ports and at 4 KB or more all go to the one port.
+    function line_address_t line_for_port(page_t page, int port, int lines);
+      int granule  = 1 << interleave;
+      int granules = 32768 / granule;
+      int index    = (random_range(0, granules / 4 - 2) << 2) | port;
+      int room     = (granule > lines) ? granule - lines : 0;
+      return line_at(page, index * granule + random_range(0, room));
+    endfunction
+
+    // beats of one packet on each port, for requests placed as above
+    function void add_pattern_beats(ref int beats [4], input pattern_packet_t packet);
+      bit one_piece = (1 << interleave) >= packet.lines;
+      for (int i = 0; i < (one_piece ? 1 : packet.lines); i++) begin
+        int port  = (packet.port + i) % 4;
+        int lines = one_piece ? packet.lines : 1;
+        case (packet.opcode)
+          OPCODE_READ:  beats[port] += 1;
+          OPCODE_WRITE: beats[port] += 1 + 4 * lines;
+          default:      beats[port] += 2;
+        endcase
+      end
+    endfunction
+
+    // flits that send() takes for the pattern repeated, at most one start a flit
+    function int pattern_flits(pattern_packet_t pattern [$], int repeats);
+      int position   = 0;
+      int start_flit = -1;
+      repeat (repeats)
+        foreach (pattern[i]) begin
+          if (position % 4 != 0 && start_flit == position / 4)
+            position += 4 - position % 4;
+          start_flit = position / 4;
+          position  += packet_slots(pattern[i].opcode, 2'(pattern[i].lines - 1));
+        end
+      return (position + 3) / 4;
+    endfunction
+
+    // repeats that give the stream at least the given number of flits
+    function int pattern_repeats(pattern_packet_t pattern [$], int flits);
+      return (flits + pattern_flits(pattern, 1) - 1) / pattern_flits(pattern, 1);
+    endfunction
+
+    // largest beats a cycle on any port, with a flit a cycle
+    function real pattern_load(pattern_packet_t pattern [$], int repeats);
+      int beats [4] = '{default: 0};
+      int most      = 0;
+      foreach (pattern[i])
+        add_pattern_beats(beats, pattern[i]);
+      foreach (beats[p])
+        if (beats[p] > most)
+          most = beats[p];
+      return real'(most * repeats) / real'(pattern_flits(pattern, repeats));
+    endfunction
+
+    function void pattern_add(ref pattern_packet_t pattern [$], input logic [3:0] opcode, int lines, int port);
+      pattern_packet_t packet;
+      packet.opcode = opcode;
+      packet.lines  = lines;
+      packet.port   = port % 4;
+      pattern.push_back(packet);
+    endfunction
+
+    // A random mix of three to eight reads, writes and atomics, drawn again
+    // until it holds all three kinds and its load stays under the limit on
+    // every port when repeated to the given length.
+    function void random_mix(ref pattern_packet_t pattern [$], input int flits, real load_limit);
+      bit kinds [3];
+      do begin
+        pattern.delete();
+        kinds = '{default: 0};
+        repeat (random_range(3, 8)) begin
+          int kind = random_range(0, 2);
+          kinds[kind] = 1;
+          case (kind)
+            0: pattern_add(pattern, OPCODE_READ, random_range(1, 4), random_range(0, 3));
+            1: pattern_add(pattern, OPCODE_WRITE, random_range(1, 4), random_range(0, 3));
+            default: pattern_add(pattern, OPCODE_ATOMIC, 1, random_range(0, 3));
+          endcase
+        end
+      end while (!(kinds[0] && kinds[1] && kinds[2])
+                 || pattern_load(pattern, pattern_repeats(pattern, flits)) >= load_limit);
+    endfunction
+
+    function void pattern_traffic(pattern_packet_t pattern [$], int repeats, page_t pages [$], int first_requester,
+                                  int requesters);
+      int count = 0;
+      repeat (repeats)
+        foreach (pattern[i]) begin
+          int            requester = first_requester + count % requesters;
+          page_t         page      = pages[random_range(0, pages.size() - 1)];
+          line_address_t address   = line_for_port(page, pattern[i].port, pattern[i].lines);
+          packet_record  packet    = request(pattern[i].opcode, requester, pattern[i].lines, address);
+          if (i == 0)
+            markers.push_back(packet.id);
+          send(packet);
+          count++;
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Sinks and table walk
@@ -1618,38 +1708,203 @@ module request_decoder_tb;
     // Test: workload
     // ------------------------------------------------------------------------
 
-    task test_workload();
-      int    counts [4]   = '{700, 700, 400, 400};
-      int    settings [4] = '{0, 6, 0, 0};
-      string names [4]    = '{"", "", "atomics", "atomics_writes"};
-      for (int i = 0; i < 4; i++) begin
-        longint flits_before  = measured_flits;
-        longint cycles_before = measured_cycles;
-        string  where         = (i < 2) ? $sformatf("workload at interleave %0d", settings[i])
-                                        : $sformatf("workload %s", names[i]);
-        if (i == 0) begin
-          check_reset_values();
-          warm(warm_pages, 0);
-          check_counters("workload warm-up");
+    real lowest_rate;
+    int  markers [$];
+    // flits of a stream, and flits at its start that are not measured
+    localparam int STREAM_FLITS = 1000;
+    localparam int LEAD_IN      = 200;
+
+    task stream_begin(int setting);
+      set_interleave_quiet(setting);
+      clear_counters_quiet();
+    endtask
+
+    // every beat of the packet has left the media ports
+    function bit packet_sent(int packet_id);
+      for (int p = 0; p < 4; p++)
+        if (media_expected_packet[p].size() != 0 && media_expected_packet[p][0] <= packet_id)
+          return 0;
+      return 1;
+    endfunction
+
+    // The first flits of a stream are not measured, because the stream
+    // starts with empty queues. A pattern stream is measured between the
+    // first packets of two periods, four periods apart or a multiple of
+    // that, both at the ingress port and at the media ports, and the larger
+    // count of cycles is taken. The count at the media ports shows a lag
+    // that the queues inside the block take up without lowering
+    // ingress_ready before the stream ends.
+    task stream_measure(string name);
+      string  where   = $sformatf("workload %s", name);
+      longint start   = flits_accepted;
+      bit     stopped = 0;
+      longint marker_flits [$];
+      longint marker_in [$];
+      longint marker_out [$];
+      int     first = -1;
+      int     last;
+      longint flits;
+      longint cycles;
+      real    rate;
+
+      while (ingress_busy() || marker_out.size() < markers.size()) begin
+        if (!measuring && !stopped && flits_accepted - start >= LEAD_IN)
+          measure_start();
+        @(posedge clk);
+        if (measuring && !ingress_busy()) begin
+          measure_stop(where);
+          stopped = 1;
         end
-        set_interleave_quiet(settings[i]);
-        clear_counters_quiet();
-        if (i < 2)
-          spread_traffic(counts[i], warm_pages, 16, 32);
-        else
-          atomic_traffic(counts[i], warm_pages, 16, 32, i == 3);
-        measure_start();
-        wait_ingress_drained();
-        measure_stop(where);
-        wait_quiet("workload");
-        check_counters(where);
-        if (misses_seen != 0)
-          error($sformatf("%s: %0d misses with a warm cache", where, misses_seen));
-        if (i >= 2)
-          $display("FIGURE ingress_gbps_%s %.1f", names[i],
-                   256.0 * (measured_flits - flits_before) / ((measured_cycles - cycles_before) * period_ns));
+        while (marker_in.size() < markers.size() && packets[markers[marker_in.size()]].ingress_edge != 0) begin
+          marker_in.push_back(packets[markers[marker_in.size()]].ingress_edge);
+          marker_flits.push_back(flits_accepted);
+        end
+        while (marker_out.size() < marker_in.size() && packet_sent(markers[marker_out.size()]))
+          marker_out.push_back(cycle);
+        if (cycle - last_progress > 5000) begin
+          error($sformatf("%s: stream not sent after 5000 cycles", where));
+          break;
+        end
       end
-      $display("FIGURE ingress_gbps %.1f", 256.0 * measured_flits / (measured_cycles * period_ns));
+      if (measuring)
+        measure_stop(where);
+
+      flits  = measure_flits;
+      cycles = measure_last - measure_first + 1;
+      if (markers.size() != 0) begin
+        last = marker_out.size() - 1;
+        for (int i = last - 4; i >= 0 && marker_flits[i] - start > LEAD_IN; i -= 4)
+          first = i;
+        if (first < 0) begin
+          error($sformatf("%s: too short to measure", where));
+          flits  = 0;
+          cycles = 1;
+        end else begin
+          flits  = marker_flits[last] - marker_flits[first];
+          cycles = marker_in[last] - marker_in[first];
+          note($sformatf("%s: periods %0d to %0d, %0d flits in %0d cycles at ingress and %0d at the media ports",
+                         where, first, last, flits, cycles, marker_out[last] - marker_out[first]));
+          if (marker_out[last] - marker_out[first] > cycles)
+            cycles = marker_out[last] - marker_out[first];
+        end
+      end
+      markers.delete();
+
+      wait_quiet(where);
+      check_counters(where);
+      if (misses_seen != 0)
+        error($sformatf("%s: %0d misses with a warm cache", where, misses_seen));
+      rate = real'(flits) / real'(cycles);
+      $display("FIGURE ingress_gbps_%s %.1f", name, 256.0 * rate / period_ns);
+      if (flits * 1000 < cycles * 998)
+        error($sformatf("%s: a flit in %.4f of the cycles, below 0.998", where, rate));
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+    endtask
+
+    function string pattern_text(pattern_packet_t pattern [$]);
+      string text = "";
+      foreach (pattern[i])
+        case (pattern[i].opcode)
+          OPCODE_READ:  text = {text, $sformatf(" R%0d@%0d", pattern[i].lines, pattern[i].port)};
+          OPCODE_WRITE: text = {text, $sformatf(" W%0d@%0d", pattern[i].lines, pattern[i].port)};
+          default:      text = {text, $sformatf(" A@%0d", pattern[i].port)};
+        endcase
+      return text;
+    endfunction
+
+    task pattern_stream(string name, int setting, pattern_packet_t pattern [$]);
+      int repeats;
+      stream_begin(setting);
+      repeats = pattern_repeats(pattern, STREAM_FLITS);
+      note($sformatf("workload %s: INTERLEAVE %0d,%s repeated %0d times, %0d flits, largest port load %.3f",
+                     name, setting, pattern_text(pattern), repeats, pattern_flits(pattern, repeats),
+                     pattern_load(pattern, repeats)));
+      pattern_traffic(pattern, repeats, warm_pages, 16, 32);
+      stream_measure(name);
+    endtask
+
+    task test_workload();
+      pattern_packet_t pattern [$];
+      lowest_rate = 1.0e9;
+      check_reset_values();
+      warm(warm_pages, 0);
+      check_counters("workload warm-up");
+
+      // reads, writes and atomics of every length, spread over the ports
+      stream_begin(0);
+      spread_traffic(700, warm_pages, 16, 32);
+      stream_measure("spread_64b");
+      stream_begin(6);
+      spread_traffic(700, warm_pages, 16, 32);
+      stream_measure("spread_4kb");
+
+      // atomics alone over the four ports
+      pattern.delete();
+      for (int port = 0; port < 4; port++)
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port);
+      pattern_stream("atomics", 0, pattern);
+
+      // atomics alternating with 1-line writes on two ports, each pair
+      // swapping the ports, so that a port carries seven beats in eight cycles
+      pattern.delete();
+      pattern_add(pattern, OPCODE_ATOMIC, 1, 0);
+      pattern_add(pattern, OPCODE_WRITE, 1, 1);
+      pattern_add(pattern, OPCODE_ATOMIC, 1, 1);
+      pattern_add(pattern, OPCODE_WRITE, 1, 0);
+      pattern_stream("atomics_writes", 0, pattern);
+
+      // atomics alternating between ports 1 and 3
+      pattern.delete();
+      pattern_add(pattern, OPCODE_ATOMIC, 1, 1);
+      pattern_add(pattern, OPCODE_ATOMIC, 1, 3);
+      pattern_stream("atomics_ports_1_3", 0, pattern);
+
+      // a write over four or three ports from port 0, then an atomic on one of them
+      for (int port = 0; port < 4; port++) begin
+        pattern.delete();
+        pattern_add(pattern, OPCODE_WRITE, 4, 0);
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port);
+        pattern_stream($sformatf("write4_atomic_port%0d", port), 0, pattern);
+      end
+      for (int port = 0; port < 3; port++) begin
+        pattern.delete();
+        pattern_add(pattern, OPCODE_WRITE, 3, 0);
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port);
+        pattern_stream($sformatf("write3_atomic_port%0d", port), 0, pattern);
+      end
+
+      // random repeating mixes at 64 B, every port under 0.9 beats a cycle
+      for (int i = 1; i <= 12; i++) begin
+        random_mix(pattern, STREAM_FLITS, 0.9);
+        pattern_stream($sformatf("mix_64b_%0d", i), 0, pattern);
+      end
+
+      // 4-line writes alternating between two ports in 16 KB granules
+      for (int first = 0; first < 3; first++)
+        for (int second = first + 1; second < 4; second++) begin
+          pattern.delete();
+          pattern_add(pattern, OPCODE_WRITE, 4, first);
+          pattern_add(pattern, OPCODE_WRITE, 4, second);
+          pattern_stream($sformatf("writes_16kb_ports_%0d_%0d", first, second), 8, pattern);
+        end
+
+      // In 4 KB granules, a 4-line write to port p, two atomics to p + 1, a
+      // 4-line write to p + 2 and two atomics to p + 3. Starting at p + 2
+      // gives the same stream half a period later.
+      for (int port = 0; port < 2; port++) begin
+        pattern.delete();
+        pattern_add(pattern, OPCODE_WRITE, 4, port);
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port + 1);
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port + 1);
+        pattern_add(pattern, OPCODE_WRITE, 4, port + 2);
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port + 3);
+        pattern_add(pattern, OPCODE_ATOMIC, 1, port + 3);
+        pattern_stream($sformatf("writes_atomics_4kb_port%0d", port), 6, pattern);
+      end
+
+      // the lowest stream, so that the target judges every stream
+      $display("FIGURE ingress_gbps %.1f", 256.0 * lowest_rate / period_ns);
     endtask
 
     // ------------------------------------------------------------------------

@@ -39,7 +39,7 @@ power and drop figure is an estimate.
 
 | Target | Specification | A0, Run 25 | B0, Run 25 | Source |
 |---|---|---|---|---|
-| Ingress rate, workload run (all streams; atomics alone; atomics with writes) | at least 271 Gb/s | 271.5, 271.5 and 271.5 Gb/s | the same (the bench runs on B0's netlist) | sign-off `bench` |
+| Ingress rate, lowest of the workload run's streams, each judged on its own (specification, section 7.1) | at least 271 Gb/s in every stream | to be measured (Run 25 measured 271.5 Gb/s on the run's earlier four streams) | to be measured | sign-off `bench` |
 | Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | sign-off `bench` |
 | Cells | about 46,000 synthesized (specification, section 1) | 46,160 after synthesis, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | sign-off `size`, `make scan-shift`, sign-off `frozen` |
 | Die area | 32,130 to 32,710 um2 | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | sign-off `goals`, `frozen` |
