@@ -8,6 +8,16 @@ cd "$(dirname "$0")/.."
 out=build/unit
 mkdir -p "$out"
 
+# --planted runs the planted faults of tests/cases/unit_planted_misses.txt,
+# each of which the judgment below must reject
+planted=0
+if [[ ${1:-} == --planted ]]; then
+  planted=1
+elif [[ $# -gt 0 ]]; then
+  echo "usage: run_unit_benches.sh [--planted]"
+  exit 2
+fi
+
 package=rtl/request_decoder_pkg.sv
 icg=sim/cells/ICGx1_ASAP7_75t_L.sv
 drain="$package sim/macros/fakeram_256x128.sv rtl/sram_1rw_256x128.sv rtl/payload_buffer.sv rtl/media_queue.sv tests/unit/payload_buffer_tb.sv"
@@ -28,6 +38,8 @@ builds=(
   "axil_registers|axil_registers_tb||$package $icg rtl/clock_gate.sv rtl/clock_reset.sv rtl/axil_registers.sv tests/unit/axil_registers_tb.sv"
 )
 
+# A listed miss names the figure of its one SHORTFALL line and the bounds
+# that the figure must lie within: "miss FIGURE LOWER UPPER".
 # run | build | expect | plusargs
 runs=(
   "crc_checker_seed1|crc_checker|pass|+seed=1"
@@ -45,12 +57,22 @@ runs=(
   "drain_64b_d12|drain_64b_d12|pass|"
   "drain_random_d12|drain_random_d12|pass|"
   "drain_rotate_d12|drain_rotate_d12|pass|"
-  "drain_two_ports_d4|drain_two_ports_d4|miss|"
-  "drain_whole_request_64b|drain_whole_request_64b|miss|"
+  "drain_two_ports_d4|drain_two_ports_d4|miss flit_rate 0.892 0.902|"
+  "drain_whole_request_64b|drain_whole_request_64b|miss flit_rate 0.809 0.819|"
   "axil_registers|axil_registers|pass|"
 )
 
-# Builds run four at a time with two compiler jobs each
+if [[ $planted -eq 1 ]]; then
+  cases=tests/cases/unit_planted_misses.txt
+  [[ -f $cases ]] || { echo "FAIL  $cases not found"; exit 1; }
+  runs=()
+  while IFS= read -r line; do
+    [[ -z $line || $line == \#* ]] || runs+=("$line")
+  done < "$cases"
+  [[ ${#runs[@]} -gt 0 ]] || { echo "FAIL  no planted faults in $cases"; exit 1; }
+fi
+
+# Builds that the runs use run four at a time with two compiler jobs each
 build_one() {
   local name=$1 top=$2 parameters=$3 sources=$4
   rm -rf "$out/$name"
@@ -58,14 +80,79 @@ build_one() {
     --top-module "$top" $parameters -Mdir "$out/$name" -o bench -j 2 $sources > "$out/$name.build.log" 2>&1
 }
 
+needed=" "
+for entry in "${runs[@]}"; do
+  IFS='|' read -r name build expect plusargs <<< "$entry"
+  needed+="$build "
+done
+
 for entry in "${builds[@]}"; do
   IFS='|' read -r name top parameters sources <<< "$entry"
+  [[ $needed == *" $name "* ]] || continue
   while [[ $(jobs -rp | wc -l) -ge 4 ]]; do
     wait -n
   done
   build_one "$name" "$top" "$parameters" "$sources" &
 done
 wait
+
+# judge STATUS LOG EXPECT prints "pass", "miss DETAIL" or "fail REASON"
+judge() {
+  local status=$1 log=$2 expect=$3
+  local kind figure lower upper last shortfalls reported value
+  read -r kind figure lower upper <<< "$expect"
+  last=$(grep -E "^(BENCH )?(PASS|FAIL)" "$log" | tail -1)
+
+  if [[ $kind == pass ]]; then
+    if [[ $status -eq 0 && ( "$last" == "PASS" || "$last" == "BENCH PASS" ) ]] \
+       && ! grep -qE "BENCH FAIL|^FAIL|^SHORTFALL|Assertion failed|%Error" "$log"; then
+      echo "pass"
+    else
+      echo "fail ${last:-no verdict} (exit $status)"
+    fi
+    return
+  fi
+
+  if [[ $kind != miss || -z $figure || ! $lower =~ ^[0-9.]+$ || ! $upper =~ ^[0-9.]+$ ]]; then
+    echo "fail expectation '$expect' not understood"
+    return
+  fi
+  if [[ $status -eq 0 && "$last" == "PASS" ]] && ! grep -qE "^SHORTFALL|^ERROR|%Error|Assertion failed" "$log"; then
+    echo "fail listed as a miss but passed; update the list"
+    return
+  fi
+  if [[ $status -ne 0 ]]; then
+    echo "fail exit status $status beside the listed shortfall"
+    return
+  fi
+  if grep -qE "^ERROR|ERROR:|%Error|%Warning|Assertion failed" "$log"; then
+    echo "fail another failure beside the listed shortfall: $(grep -m1 -E "ERROR|%Error|%Warning|Assertion failed" "$log")"
+    return
+  fi
+  shortfalls=$(grep -c "^SHORTFALL " "$log")
+  if [[ $shortfalls -ne 1 ]]; then
+    echo "fail $shortfalls SHORTFALL lines, expected exactly one"
+    return
+  fi
+  read -r _ reported value _ <<< "$(grep "^SHORTFALL " "$log")"
+  if [[ $reported != "$figure" ]]; then
+    echo "fail shortfall of $reported, listed is $figure"
+    return
+  fi
+  if [[ ! $value =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "fail shortfall figure '$value' not a number"
+    return
+  fi
+  if [[ "$last" != "FAIL shortfall" || $(grep -cE "^(BENCH )?(PASS|FAIL)" "$log") -ne 1 ]]; then
+    echo "fail verdict '${last:-none}', expected 'FAIL shortfall' alone"
+    return
+  fi
+  if ! awk -v x="$value" -v a="$lower" -v b="$upper" 'BEGIN { exit !(x >= a && x <= b) }'; then
+    echo "fail $figure $value outside the listed $lower to $upper"
+    return
+  fi
+  echo "miss $figure $value, within $lower to $upper"
+}
 
 passed=0
 failed=0
@@ -79,27 +166,28 @@ for entry in "${runs[@]}"; do
   fi
   timeout 300 "$out/$build/bench" $plusargs > "$out/$name.log" 2>&1
   status=$?
-  last=$(grep -E "^(BENCH )?(PASS|FAIL)" "$out/$name.log" | tail -1)
-  if [[ $status -eq 0 && ( "$last" == "PASS" || "$last" == "BENCH PASS" ) ]] && ! grep -qE "BENCH FAIL|^FAIL|Assertion failed|%Error" "$out/$name.log"; then
-    result=pass
-  else
-    result=fail
-  fi
-  if [[ $expect == pass && $result == pass ]]; then
-    echo "PASS  $name"
-    passed=$((passed + 1))
-  elif [[ $expect == miss && $result == fail ]]; then
-    echo "MISS  $name: fails as listed ($(grep -m1 -E "ERROR|FAIL" "$out/$name.log"))"
-    misses=$((misses + 1))
-  elif [[ $expect == miss ]]; then
-    echo "FAIL  $name: listed as a miss but passed; update the list"
-    failed=$((failed + 1))
-  else
-    echo "FAIL  $name: ${last:-no verdict} (see $out/$name.log)"
-    failed=$((failed + 1))
-  fi
+  result=$(judge $status "$out/$name.log" "$expect")
+  case $result in
+    pass)
+      echo "PASS  $name"
+      passed=$((passed + 1))
+      ;;
+    miss*)
+      echo "MISS  $name: fails as listed (${result#miss })"
+      misses=$((misses + 1))
+      ;;
+    *)
+      echo "FAIL  $name: ${result#fail } (see $out/$name.log)"
+      failed=$((failed + 1))
+      ;;
+  esac
 done
 
+if [[ $planted -eq 1 ]]; then
+  echo "planted: $failed of ${#runs[@]} runs rejected"
+  [[ $failed -eq ${#runs[@]} ]]
+  exit
+fi
 echo "unit: $misses listed misses"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -25,6 +25,7 @@ module payload_buffer_tb;
   localparam logic [1:0] KIND_ATOMIC = 2'd3;
 
   int errors;
+  bit shortfall;
 
   // ==========================================================================
   // Design under test
@@ -589,6 +590,18 @@ module payload_buffer_tb;
   int reads_issued;
   int conflicts;
 
+  // A fault planted by +plant=data (one received beat with a bit flipped)
+  // or +plant=assertion (a failed assertion), so that the unit runner's
+  // judgment of a listed miss is seen to reject a run with another failure.
+  string                plant;
+  logic [BEAT_BITS-1:0] planted_flip;
+
+  initial begin
+    if (!$value$plusargs("plant=%s", plant)) begin
+      plant = "";
+    end
+  end
+
   always @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
       if (TEST == 2) begin
@@ -601,8 +614,9 @@ module payload_buffer_tb;
           $display("ERROR cycle %0d: port %0d beat %h not expected", cycle, port, media_data[port]);
           errors++;
         end else begin
-          if (media_data[port] !== expected_beat[port][expected_head[port]%EXPECT_DEPTH]) begin
-            $display("ERROR cycle %0d: port %0d beat %h, expected %h", cycle, port, media_data[port],
+          planted_flip = (plant == "data" && received == 1000) ? BEAT_BITS'(1) : '0;
+          if ((media_data[port] ^ planted_flip) !== expected_beat[port][expected_head[port]%EXPECT_DEPTH]) begin
+            $display("ERROR cycle %0d: port %0d beat %h, expected %h", cycle, port, media_data[port] ^ planted_flip,
                      expected_beat[port][expected_head[port]%EXPECT_DEPTH]);
             errors++;
           end
@@ -610,6 +624,9 @@ module payload_buffer_tb;
         end
         received++;
       end
+    end
+    if (cycle == WARM_UP) begin
+      assert (plant != "assertion");
     end
     if (!core_reset && $isunknown({data_count, piece_done, drain_free_entries, payload_free_lines, drain_idle,
                                    media_valid, queue_free_beats, queue_empty})) begin
@@ -691,18 +708,25 @@ module payload_buffer_tb;
     $display("FIGURE drain_reads_per_cycle %0.3f, bank conflict stalls %0d, lowest free lines %0d",
              real'(reads_issued) / real'(measured_cycles), conflicts, lowest_free);
     $display("FIGURE stage S stall cycles %0d (port held %0d, queue or hold full %0d)", stall_cycles, lock_stalls, credit_stalls);
-    // the write streams must not fill the buffer: the drain keeps up with ingress
+    // In the write streams the drain must keep up with ingress, so the
+    // buffer never fills. A shortfall is printed on its own line with its
+    // figure and is not counted as an error, so that the unit runner can
+    // hold a listed miss to its figure and to no other failure.
+    shortfall = 1'b0;
     if (TEST == 0 || TEST == 1 || TEST == 3) begin
       if (lowest_free < PAYLOAD_LINES / 2 || measured_flits < measured_cycles) begin
-        $display("ERROR: drain behind ingress");
-        errors++;
+        $display("SHORTFALL flit_rate %0.3f (drain behind ingress, lowest free lines %0d)",
+                 real'(measured_flits) / real'(measured_cycles), lowest_free);
+        shortfall = 1'b1;
       end
     end
 
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
+    if (errors != 0) begin
       $display("FAIL errors=%0d", errors);
+    end else if (shortfall) begin
+      $display("FAIL shortfall");
+    end else begin
+      $display("PASS");
     end
     $finish;
   end
