@@ -605,8 +605,8 @@ atomic, with one flit a cycle at the ingress port.
 
 Each stream is sent with every ``mediaN_ready`` high, a warm cache and packets
 back to back, with at most one start a flit as at line rate. All but the first
-two repeat a fixed pattern to about 1,000 flits, with random addresses on the
-stated ports. The port of a request is that of its first line, and at 4 KB and
+two repeat a fixed pattern to about 1,000 flits, at INTERLEAVE 0 unless stated,
+with random addresses on the stated ports. The port of a request is that of its first line, and at 4 KB and
 16 KB every request stays inside one granule. The streams are the following:
 
 * ``spread_64b`` and ``spread_4kb``: 700 reads, writes and atomics of every
@@ -619,12 +619,12 @@ stated ports. The port of a request is that of its first line, and at 4 KB and
 * ``atomics_ports_1_3``: atomics alternating between ports 1 and 3, 0.8 beats a
   cycle on each.
 * ``write4_atomic_port0`` to ``write4_atomic_port3``: a 4-line write from
-  port 0 at INTERLEAVE 0, then an atomic to port 0, 1, 2 or 3.
+  port 0, then an atomic to port 0, 1, 2 or 3.
 * ``write3_atomic_port0`` to ``write3_atomic_port2``: a 3-line write from
   port 0, then an atomic to port 0, 1 or 2.
-* ``mix_64b_1`` to ``mix_64b_12``: at INTERLEAVE 0, random patterns of three to
-  eight reads, writes and atomics drawn from the run's seed, each holding all
-  three kinds and staying under 0.9 beats a cycle on every port.
+* ``mix_64b_1`` to ``mix_64b_12``: random patterns of three to eight reads,
+  writes and atomics drawn from the run's seed, each holding all three kinds
+  and staying under 0.9 beats a cycle on every port.
 * ``writes_16kb_ports_0_1`` and the five other pairs of ports: 4-line writes
   alternating between the two ports at INTERLEAVE 8.
 * ``writes_atomics_4kb_port0`` and ``writes_atomics_4kb_port1``: at
