@@ -514,7 +514,7 @@ SIGNOFF_CORES  ?= 6
 # Extra flags for the full run, such as --record to write runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-.PHONY: model unit bench function early early-b0 ci bench-depth port-slack picture mutant-proof
+.PHONY: model unit unit-bad bench function early early-b0 ci bench-depth port-slack picture mutant-proof
 
 # Murphi models of the replay rules and the L, C and S pipeline (not in CI)
 model:
@@ -522,6 +522,10 @@ model:
 
 unit:
 	scripts/run_unit_benches.sh
+
+# the listed-miss rule of the unit runner on planted faults: every run must fail
+unit-bad:
+	scripts/run_unit_benches.sh --planted
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
@@ -605,7 +609,7 @@ own-checks:
 ci:
 	mkdir -p build; \
 	$(MAKE) -k function mutant-proof > build/ci_function.log 2>&1 & function_job=$$!; \
-	$(MAKE) unit && $(MAKE) ci-flow && $(MAKE) early && $(MAKE) early-b0; flow_status=$$?; \
+	$(MAKE) unit && $(MAKE) unit-bad && $(MAKE) ci-flow && $(MAKE) early && $(MAKE) early-b0; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	cat build/ci_function.log; \
 	echo "ci: function checks and mutant proof exit $$function_status, unit benches and flow exit $$flow_status"; \

@@ -5,7 +5,8 @@
 module payload_buffer
   import request_decoder_pkg::*;
 #(
-  parameter int QUEUE_FREE_BITS = 4
+  parameter int QUEUE_DEPTH     = 8,
+  parameter int QUEUE_FREE_BITS = $clog2(QUEUE_DEPTH + 2)
 ) (
   input  logic                            clk,
   input  logic                            core_reset,
@@ -67,13 +68,14 @@ module payload_buffer
   // Read decision
   // ==========================================================================
 
-  // Every cycle the oldest slot is read whose port has room for its beats
-  // and whose bank is not written in this cycle. Slots with commands waiting
-  // behind them in stage T go first, because their ports carry nothing else
-  // until the slot is empty. Among those, a slot that has read the first
-  // half of a line goes before one that starts a line. A line is then read
-  // in two successive cycles, which the parser's alternating writes leave
-  // free, and its port is served in bursts that a four-entry queue absorbs. A slot reads its line's
+  // Every cycle one slot is read whose port has room for its beats and whose
+  // bank is not written in this cycle. Slots whose queues hold at most two
+  // beats go first, so that no port runs dry while another fills its queue.
+  // Next come slots with commands waiting behind them in stage T, because
+  // their ports carry nothing else until the slot is empty, then a slot that
+  // has read the first half of a line, whose second half is then read in
+  // the next cycle, which the parser's alternating writes leave free.
+  // Within a class the oldest slot is read. A slot reads its line's
   // halves from bank 0 and then bank 1, and an atomic reads the bank that
   // the parser chose for it. Room counts the beats that enter the queue in
   // this cycle and the next, from the registered free count.
@@ -82,6 +84,8 @@ module payload_buffer
   logic [PORTS-1:0]       slot_read_bank;
   logic [PORTS-1:0]       bank_free;
   logic [PORTS-1:0]       eligible;
+  logic [PORTS-1:0]       hungry;
+  logic [PORTS-1:0]       hungry_class;
   logic [PORTS-1:0]       urgent;
   logic [PORTS-1:0]       class_eligible;
   logic [PORTS-1:0]       mid_line;
@@ -101,6 +105,8 @@ module payload_buffer
       needed          = (QUEUE_FREE_BITS+1)'(slot_atomic[port] ? 1 : 2) + (QUEUE_FREE_BITS+1)'(data_count[port])
                       + (QUEUE_FREE_BITS+1)'(!slot_started[port]);
       credit_ok[port] = {1'b0, queue_free_beats[port]} >= needed;
+      hungry[port]    = {1'b0, queue_free_beats[port]}
+                      >= (QUEUE_FREE_BITS+1)'(QUEUE_DEPTH - 1) + (QUEUE_FREE_BITS+1)'(data_count[port]);
     end
   end
 
@@ -110,8 +116,9 @@ module payload_buffer
   end
 
   assign eligible  = slot_valid & credit_ok & bank_free;
-  assign urgent         = eligible & port_waiting;
-  assign class_eligible = (urgent != '0) ? urgent : eligible;
+  assign hungry_class   = ((eligible & hungry) != '0) ? eligible & hungry : eligible;
+  assign urgent         = hungry_class & port_waiting;
+  assign class_eligible = (urgent != '0) ? urgent : hungry_class;
   assign mid_line       = class_eligible & slot_half;
   assign candidate      = (mid_line != '0) ? mid_line : class_eligible;
 

@@ -379,6 +379,7 @@ module request_decoder
   // ==========================================================================
 
   payload_buffer #(
+    .QUEUE_DEPTH     (MEDIA_QUEUE_DEPTH),
     .QUEUE_FREE_BITS (QUEUE_FREE_BITS)
   ) u_payload_buffer (
     .clk                   (clk),

@@ -40,7 +40,7 @@ for seed in 1 2 3 4; do
   echo "depth $depth seed $seed: lowest stream $figure Gb/s"
   awk -v goal=$goal '$1 == "FIGURE" && $2 ~ /^ingress_gbps_/ && $3 < goal {
     sub(/^ingress_gbps_/, "", $2); printf "  %-28s %s Gb/s\n", $2, $3 }' "$log"
-  if [[ $status -ne 0 ]] || ! tail -1 "$log" | grep -q "^BENCH PASS"; then
+  if [[ $status -ne 0 ]] || ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log"; then
     echo "FAIL depth $depth seed $seed: $(grep -m1 "^BENCH FAIL" "$log" || echo "exit $status, no verdict")"
     failed=1
   fi

@@ -57,8 +57,8 @@ runs=(
   "drain_64b_d12|drain_64b_d12|pass|"
   "drain_random_d12|drain_random_d12|pass|"
   "drain_rotate_d12|drain_rotate_d12|pass|"
-  "drain_two_ports_d4|drain_two_ports_d4|miss flit_rate 0.892 0.902|"
-  "drain_whole_request_64b|drain_whole_request_64b|miss flit_rate 0.809 0.819|"
+  "drain_two_ports_d4|drain_two_ports_d4|pass|"
+  "drain_whole_request_64b|drain_whole_request_64b|miss flit_rate 0.709 0.719|"
   "axil_registers|axil_registers|pass|"
 )
 

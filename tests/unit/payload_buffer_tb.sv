@@ -61,6 +61,7 @@ module payload_buffer_tb;
   logic [PORTS-1:0][BEAT_BITS-1:0]      media_data;
 
   payload_buffer #(
+    .QUEUE_DEPTH     (DEPTH),
     .QUEUE_FREE_BITS (FREE_BITS)
   ) u_buffer (
     .clk                   (clk),
