@@ -272,7 +272,9 @@ slot until the cycle its last data beat is queued. A write's command and its
 data beats therefore enter the port's queue with no other beat between them,
 and every port receives its commands in the order of T. Ports do not wait for
 each other, so the pieces of one request can reach their ports in different
-cycles. An uncontended piece of any kind raises ``mediaN_valid`` in cycle 6.
+cycles. An uncontended read, and the first piece of an uncontended write or
+atomic, raise ``mediaN_valid`` in cycle 6. The later pieces of a write follow
+as the drain reaches them.
 
 Each media beat is 144 bits, a 16-bit control field above 128 data bits, as the
 following table gives.
@@ -322,8 +324,10 @@ bank 1, and an atomic from its own bank. A piece can be read when its port's
 queue has room for the beats that enter in this cycle and the next, counted
 from the registered free count: the command beat with the first read, the beats
 still on their way, and the beats of this read. Among the pieces that can be
-read, the drain takes first those whose ports have commands waiting in T, then
-those that have read the first half of a line, then the oldest. A line's two
+read, the drain takes first those whose queues hold at most two beats,
+counting the beats on their way, so that no port runs dry while another fills
+its queue. Next come pieces whose ports have commands waiting in T, then
+pieces that have read the first half of a line, then the oldest. A line's two
 reads therefore come in successive cycles, which the parser's alternating
 writes leave free, and a port's queue receives four beats in two cycles.
 Payload of a dropped or NACKed packet is released without being read. Line
@@ -676,8 +680,8 @@ there.
 ----------------
 
 Each media queue takes up to two beats a cycle and sends one. The drain
-serves a port a line at a time, four beats in two successive cycles, and
-counts the queue's room from the free count registered a cycle earlier
+serves a port a line at a time, four beats in two successive cycles, serves
+first the ports whose queues are nearly empty, and counts the queue's room from the free count registered a cycle earlier
 without the beat that the port sends in the current cycle, since that beat
 depends on the late ``mediaN_ready``. A port that sends a beat every cycle
 while the drain serves it every fourth cycle holds two, one, two and three
