@@ -28,7 +28,10 @@ first review, rows 11 to 14 from the second, and row 15 records the change to
 stage T made during RTL design. Row 16 comes from reading the payload buffer
 section of the Specification and its RTL after the RTL freeze, with the
 failing case worked by hand and then measured by the bench, and records the
-change that followed. Sections named in the table are those of the
+change that followed. Row 17 records the drain slots that replaced the port
+lock of rows 1 and 15, and rows 18 to 20 come from a review of that change,
+which read the Specification and the RTL and ran cycle traces in
+simulation. Sections named in the table are those of the
 Specification. The last column gives the outcome of the covering test or run
 and the commit it ran on, and planned means that it has not been made yet.
 
@@ -279,3 +282,51 @@ and the commit it ran on, and planned means that it has not been made yet.
        alternating with 1-line writes on two ports
      - passes, 271.5 Gb/s for both streams (sign-off ``bench``, ``coverage``
        and ``mutants`` at 35d079c)
+   * - 17
+     - Writes and atomics that share a port fall below line rate
+     - Stage T locked a port from the queuing of a write's or atomic's command
+       to its last data beat, while the drain served the two oldest pieces in
+       decision order. A piece held its port while it waited for other ports'
+       pieces, so atomics alternating between ports 1 and 3 ran at 0.68 to
+       0.71 of line rate, and a 4-line write followed by an atomic to one of
+       its ports at 0.77.
+     - major
+     - Each port has a drain slot. T hands a write or atomic piece to its
+       port's slot, and the drain sends the command with the first payload
+       read, so a port is held only while the drain serves it. The drain reads
+       any slot, by the order of section 2.8 (sections 2.7 and 2.8).
+     - bench run ``workload``, streams (a) to (c) of section 7.1
+     - passes, every stream at least 271.1 Gb/s at depths 4, 8 and 12
+   * - 18
+     - Line rate depends on the media queue depth
+     - With the slots read oldest first, 4-line writes alternating between two
+       ports in 16 KB granules read 256.5 Gb/s at depth 8 and 258.1 at depth
+       4, because one port's queue was filled while the other's ran dry.
+     - major
+     - Slots whose queues hold at most two beats are read first (section 7.4).
+     - ``scripts/bench_at_depth.sh`` at depths 4 and 8, unit run
+       ``drain_two_ports_d4``
+     - passes, at least 271.1 Gb/s; the unit run reads 1.000
+   * - 19
+     - A slot with nothing behind it in T can wait for hundreds of cycles
+     - Ports 1 and 2 take a stream of 4-line writes while a single 1-line
+       write goes to port 0. With slots whose ports have waiting commands read
+       first, port 0's command appeared 543 cycles after its last flit.
+     - major
+     - The nearly empty queue of row 18 is served first, so port 0's command
+       appears 9 cycles after its last flit. No fixed bound is given, since
+       the drain's reads are shared by all ports (Integration Notes, section
+       10).
+     - directed trace, not kept in the bench
+     - passes the case shown; the wait has no fixed bound
+   * - 20
+     - The Specification promised cycle 6 for every uncontended piece
+     - A lone 4-line write at 64 B interleave raised ``mediaN_valid`` on its
+       four ports in cycles 6, 8, 10 and 12, since a mid-line read of the
+       first piece went ahead of the later pieces' first reads.
+     - minor
+     - The Specification promises cycle 6 for a read and for the first piece
+       of a write or atomic (section 2.7). With row 18's order the same write
+       reaches its ports in cycles 6, 7, 10 and 11.
+     - bench run ``latency``, directed trace
+     - passes
