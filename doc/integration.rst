@@ -201,8 +201,8 @@ Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
 ``axil_rst_n`` to ``axil_clk``. The chip therefore changes ``axil_rst_n`` only
 at edges that end a cycle with ``axil_phase`` high. At power-up both must be
 low together for at least 8 ``clk`` cycles, which also resets the clock
-divider. Afterwards each can be asserted alone, with the effects given in the
-following table.
+divider and returns ENABLE and INTERLEAVE to their reset values. Afterwards
+each can be asserted alone, with the effects given in the following table.
 
 .. table:: Table 4. Reset of one domain alone
 
@@ -215,9 +215,10 @@ following table.
                    ``ingress_ready`` stays low through a 256-cycle sweep after the
                    reset. The configuration is kept, and ``axil_clk`` keeps running
                    (Specification, section 3.2).
-   ``axil_rst_n``  An AXI4-Lite transaction in progress is abandoned, and the
-                   configuration returns to its reset values. Traffic continues,
-                   and the counters are kept (Specification, section 3.3).
+   ``axil_rst_n``  An AXI4-Lite transaction in progress is abandoned, and
+                   INDIRECT_SELECT returns to zero. ENABLE and INTERLEAVE are
+                   kept, so traffic continues unchanged, and the counters are
+                   kept (Specification, section 3.3).
    ==============  ================================================================
 
 6 Power

@@ -118,6 +118,7 @@ fixed outcome unless the order is stated to be free.
    AXI4-Lite read and write of one register        a read in the same axil_clk cycle returns the old
                                                    value
    INTERLEAVE written during traffic               order of requests across the change is free
+   an AXI4-Lite reset during traffic               no effect on requests (ENABLE and INTERLEAVE are kept)
    ==============================================  =====================================================
 
 3 Registers
@@ -125,8 +126,10 @@ fixed outcome unless the order is stated to be free.
 
 The registers are 32 bits wide on word addresses. An unmapped address reads
 zero and ignores writes. Every response is OKAY. Byte strobes are honoured, and
-a write-one bit acts when its byte's strobe is set. The registers are listed in
-the following table.
+a write-one bit acts when its byte's strobe is set. The reset values are those
+after power-up, and the Specification, sections 3.2 and 3.3, gives what a reset
+of one domain alone does to the registers. The registers are listed in the
+following table.
 
 .. table:: Table 5. Register map
 

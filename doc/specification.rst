@@ -393,22 +393,33 @@ with ``ingress_ready`` low. A core reset therefore has the following effects:
   reset with the core domain and discard such a piece.
 * Every expected value returns to 0 and every cache entry becomes invalid. All
   requesters restart at sequence number 0 and reissue unfinished requests.
-* The counters return to zero. The configuration, which is in the AXI4-Lite
-  domain, is kept.
+* The counters return to zero. ENABLE, INTERLEAVE and INDIRECT_SELECT are
+  kept.
 * A fill that arrives after the reset for a miss made before it is discarded
   unless its page is the one that S waits for.
 
 3.3 AXI4-Lite reset
 -------------------
 
-``axil_rst_n`` is active low and synchronous to ``axil_clk``. It acts as
-``rst_n`` does, counted in ``axil_clk`` edges: ``axil_awready``, ``axil_wready``,
-``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low from the first
-``axil_clk`` edge at which it is sampled low, and the slave's logic is in reset
-one ``axil_clk`` edge later. A transaction in progress is abandoned. The
-configuration registers return to their reset values, which take effect in the
-core from the following cycle, and traffic continues. The counters are not
-affected.
+``axil_rst_n`` is active low and synchronous to ``axil_clk``. Let edge *j* be
+the first rising edge of ``axil_clk`` at which it is low, and edge *n* the first
+at which it is high again. ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` are low from edge *j* until at least edge
+*n* + 2. The slave's logic is in reset from edge *j* + 2, two ``axil_clk`` edges
+later, to edge *n* + 1. No transfer completes at edges *j* + 1 to *n* + 2, and a
+transaction in progress is abandoned.
+
+A reset of the AXI4-Lite domain alone returns INDIRECT_SELECT to zero. ENABLE
+and INTERLEAVE are kept, so stage S cuts every request at the same INTERLEAVE
+before, during and after the reset, and an ingress closed by ENABLE stays
+closed. Traffic continues, and the counters and STATUS are not affected.
+
+ENABLE and INTERLEAVE return to their reset values only at an ``axil_clk`` edge
+at which the logic of both domains is in reset, which is an edge from *j* + 2 to
+*n* + 1 that is also a ``clk`` edge from *k* + 2 to *m* + 1 (section 3.2). The
+power-up reset of section 3.1 always holds such an edge. Stage S is in reset at
+that edge, so every descriptor after the reset is cut with the reset values
+until software writes the registers again.
 
 4 Registers
 ===========

@@ -122,6 +122,9 @@ module axil_registers (
   logic        clear_flag;
   logic        command_flag;
 
+  // both domains in reset
+  logic        full_reset;
+
   // core domain
   logic [COUNTERS-1:0] counter_event;
   logic [31:0]         counter [COUNTERS];
@@ -180,13 +183,16 @@ module axil_registers (
   // Configuration
   // ==========================================================================
 
+  // ENABLE and INTERLEAVE are reset only while the logic of both domains is
+  // in reset, as at power-up. A reset of one domain alone keeps them, so
+  // requests inside the core are never cut at two interleaves and a closed
+  // ingress stays closed.
+  assign full_reset = axil_reset && core_reset;
+
   always_ff @(posedge axil_clk) begin
-    if (axil_reset) begin
+    if (full_reset) begin
       config_enable     <= 1'b1;
       config_interleave <= 4'd0;
-      indirect_index    <= 8'd0;
-      indirect_way      <= 2'd0;
-      indirect_target   <= 1'b0;
     end else begin
       if (control_write && write_strobe[0]) begin
         config_enable <= write_data[0];
@@ -194,6 +200,18 @@ module axil_registers (
       if (interleave_write && write_strobe[0]) begin
         config_interleave <= write_data[3:0] > INTERLEAVE_LIMIT ? INTERLEAVE_LIMIT : write_data[3:0];
       end
+    end
+  end
+
+  // The AXI4-Lite reset alone clears the selection. The core copies it two clk
+  // edges after a command is performed, and a reset that begins after the
+  // command clears it no earlier than six.
+  always_ff @(posedge axil_clk) begin
+    if (axil_reset) begin
+      indirect_index  <= 8'd0;
+      indirect_way    <= 2'd0;
+      indirect_target <= 1'b0;
+    end else begin
       if (select_write && write_strobe[0]) begin
         indirect_index <= write_data[7:0];
       end

@@ -2777,39 +2777,132 @@ module request_decoder_tb;
         error($sformatf("read offered through the AXI4-Lite reset returned %h", read.read_data));
       if (read.ar_edge <= axil_reset_m + 2)
         error($sformatf("read taken at axil edge %0d, reset ended at %0d", read.ar_edge, axil_reset_m));
-      axil_expect(REG_INTERLEAVE, 32'h0, 32'hF);
+      axil_expect(REG_INTERLEAVE, 32'h3, 32'hF);
       axil_expect(REG_INDIRECT_SELECT, 32'h0, 32'h13FF);
       axil_expect(REG_CONTROL, 32'h1, 32'h7);
-      request_decoder_model::set_interleave(0);
       wait_quiet("first AXI4-Lite reset", 60000);
       check_counters("first AXI4-Lite reset");
 
-      // ENABLE low holds the traffic; the reset restores ENABLE and traffic goes on
+      // ENABLE low holds the traffic through the reset until software sets it
       set_interleave_quiet(3);
       axil_write(REG_CONTROL, 32'h0);
       wait_cycles(8);
       interleave_blind_traffic(100, 8);
       enable_low_check = 1;
       wait_cycles(100);
-      enable_low_check = 0;
       for (int i = 0; i < 3; i++)
         void'(axil_post_read(REG_FLITS));
-      axil_reset_pulse(random_range(2, 6));
+      axil_reset_pulse(random_range(1, 6));
       wait_axil_reset_done();
       wait_edge(axil_reset_m_cycle);
       write = axil_post_write(REG_INTERLEAVE, 32'h0000_0003);
       axil_wait(write);
       if (write.aw_edge <= axil_reset_m + 2)
         error($sformatf("write taken at axil edge %0d, reset ended at %0d", write.aw_edge, axil_reset_m));
+      axil_expect(REG_CONTROL, 32'h0, 32'h7);
       axil_expect(REG_INTERLEAVE, 32'h3, 32'hF);
+      wait_cycles(100);
+      enable_low_check = 0;
+      axil_write(REG_CONTROL, CONTROL_ENABLE);
       wait_quiet("second AXI4-Lite reset", 60000);
       check_counters("second AXI4-Lite reset");
 
-      // multi-line traffic after the reset, at the reset value of INTERLEAVE
+      reset_axil_line_order();
+      check_counters("line order");
+
+      // multi-line traffic at INTERLEAVE 0
       set_interleave_quiet(0);
       spread_traffic(200, warm_pages, 16, 16);
       wait_quiet("reset_axil");
       check_counters("reset_axil");
+    endtask
+
+    // A write and a read of each line of 0x300 to 0x3FF (bits 1:0 not 3) at
+    // line rate and INTERLEAVE 8, all to port 3, with a reset of 1, 2 or 3
+    // axil_clk cycles in mid-stream. In the first axil_clk cycle after it,
+    // software writes INTERLEAVE 8 and then ENABLE 1. Every request to a
+    // line must reach one port, in arrival order.
+    bit         line_watch;
+    logic [1:0] line_ops [int][$];
+    int         line_port [int];
+
+    task watch_lines(media_page_t media_page);
+      logic         valid [4];
+      logic         ready [4];
+      logic [143:0] data  [4];
+      while (line_watch) begin
+        @(negedge clk);
+        #(period_ns / 4);
+        valid = '{media0_valid, media1_valid, media2_valid, media3_valid};
+        ready = '{media0_ready, media1_ready, media2_ready, media3_ready};
+        data  = '{media0_data, media1_data, media2_data, media3_data};
+        for (int p = 0; p < 4; p++) begin
+          int    offset = int'(data[p][14:0]);
+          string kind   = (data[p][140:139] == MEDIA_WRITE) ? "write" : "read";
+          if (!valid[p] || !ready[p] || data[p][143:142] != KIND_COMMAND || data[p][42:15] != media_page)
+            continue;
+          if (!line_ops.exists(offset) || line_ops[offset].size() == 0) begin
+            error($sformatf("line %h: command on media%0d beyond the requests sent", 15'(offset), p));
+            continue;
+          end
+          if (line_port.exists(offset) && line_port[offset] != p)
+            error($sformatf("line %h: %s on media%0d, earlier requests to the line on media%0d", 15'(offset), kind, p,
+                            line_port[offset]));
+          if (data[p][140:139] != line_ops[offset][0])
+            error($sformatf("line %h: %s on media%0d out of arrival order", 15'(offset), kind, p));
+          line_port[offset] = p;
+          void'(line_ops[offset].pop_front());
+        end
+      end
+    endtask
+
+    task reset_axil_line_order();
+      page_t  page = warm_pages[0];
+      axil_op interleave_write;
+      axil_op control_write;
+      set_interleave_quiet(8);
+      set_all_ready(READY_ALWAYS);
+      for (int length = 1; length <= 3; length++) begin
+
+        // two rounds over the lines, each line written then read
+        line_ops.delete();
+        line_port.delete();
+        for (int round = 0; round < 2; round++)
+          for (int offset = 'h300; offset <= 'h3FF; offset++)
+            if (offset % 4 != 3) begin
+              send(request(OPCODE_WRITE, 24 + offset % 4, 1, line_at(page, offset)));
+              send(request(OPCODE_READ, 24 + offset % 4, 1, line_at(page, offset)));
+              line_ops[offset].push_back(MEDIA_WRITE);
+              line_ops[offset].push_back(MEDIA_READ);
+            end
+        line_watch = 1;
+        fork
+          watch_lines(media_page_of(page));
+        join_none
+
+        // reset in mid-stream, then INTERLEAVE and ENABLE written again at once
+        wait_cycles(random_range(300, 600));
+        axil_reset_pulse(length);
+        wait_axil_reset_done();
+        wait_edge(axil_reset_m_cycle);
+        interleave_write = axil_post_write(REG_INTERLEAVE, 32'h8);
+        control_write    = axil_post_write(REG_CONTROL, CONTROL_ENABLE);
+        axil_wait(control_write);
+        if (interleave_write.aw_edge <= axil_reset_m + 2)
+          error($sformatf("write taken at axil edge %0d, reset ended at %0d", interleave_write.aw_edge,
+                          axil_reset_m));
+        if (!ingress_busy())
+          error("line order: the stream ended before software wrote the configuration again");
+
+        // every request reached its line's port
+        wait_quiet("line order", 60000);
+        line_watch = 0;
+        wait_cycles(2);
+        foreach (line_ops[offset])
+          if (line_ops[offset].size() != 0)
+            error($sformatf("line %h: %0d requests never reached a port", 15'(offset), line_ops[offset].size()));
+        axil_expect(REG_INTERLEAVE, 32'h8, 32'hF);
+      end
     endtask
 
     // ------------------------------------------------------------------------

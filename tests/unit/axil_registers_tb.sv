@@ -156,6 +156,8 @@ module axil_registers_tb;
   initial begin
     logic phase_before;
     logic phase_expected;
+    logic phase_free;
+    logic axil_rst_n_before;
     logic invalidate_before;
     logic clear_before;
     logic command_before;
@@ -164,12 +166,17 @@ module axil_registers_tb;
     invalidate_before = 1'b0;
     clear_before      = 1'b0;
     command_before    = 1'b0;
+    axil_rst_n_before = 1'b0;
     forever begin
       before_edge();
       edge_next      = clk_edges + 1;
       axil_next      = axil_edges + 1;
       phase_before   = axil_phase;
       phase_expected = (!rst_n && !axil_rst_n) ? 1'b1 : !axil_phase;
+
+      // a change of axil_rst_n while rst_n is low may move the joint reset by a cycle
+      phase_free        = !rst_n && axil_rst_n !== axil_rst_n_before;
+      axil_rst_n_before = axil_rst_n;
 
       if (edge_next > 6) begin
         if (core_port_reset !== (edge_next >= core_low_edge && edge_next <= core_high_edge + 1)) begin
@@ -220,7 +227,7 @@ module axil_registers_tb;
         if (axil_clk !== phase_before) begin
           fail($sformatf("axil_clk edge %b at clk edge %0d after phase %b", axil_clk, edge_next, phase_before));
         end
-        if (axil_phase !== phase_expected) begin
+        if (axil_phase !== phase_expected && !phase_free) begin
           fail($sformatf("axil_phase %b after clk edge %0d, expected %b", axil_phase, edge_next, phase_expected));
         end
       end
@@ -646,7 +653,7 @@ module axil_registers_tb;
   endtask
 
   // axil_rst_n low for the given axil_clk cycles, with a write abandoned in
-  // it and another held valid across it
+  // it and another held valid across it; ENABLE and INTERLEAVE are kept
   task automatic test_axil_reset(input int low_cycles);
     int before_invalidates;
     int accept_edge;
@@ -693,6 +700,9 @@ module axil_registers_tb;
     if (accept_edge != axil_high_edge + 3) begin
       fail($sformatf("write accepted at axil edge %0d, n %0d", accept_edge, axil_high_edge));
     end
+    if (config_enable !== 1'b0 || config_interleave !== 4'd4) begin
+      fail("configuration changed by the AXI4-Lite reset alone");
+    end
     axil_awvalid = 1'b0;
     axil_wvalid  = 1'b0;
     axil_before_edge();
@@ -708,28 +718,65 @@ module axil_registers_tb;
     if (invalidate_pulses != before_invalidates) begin
       fail("abandoned write made an invalidate pulse");
     end
-    if (config_enable !== 1'b1 || indirect_index !== 8'd0 || indirect_target !== 1'b0) begin
-      fail("configuration not reset by the AXI4-Lite reset");
+    if (config_enable !== 1'b0 || indirect_index !== 8'd0 || indirect_target !== 1'b0) begin
+      fail("ENABLE changed, or INDIRECT_SELECT not reset, by the AXI4-Lite reset");
     end
     expect_read(INTERLEAVE_OFFSET, 32'd2);
-    expect_read(CONTROL_OFFSET, 32'd1);
+    expect_read(CONTROL_OFFSET, 32'd0);
     expect_read(INDIRECT_SELECT_OFFSET, 32'd0);
     expect_counters(1);
     write_word(CONTROL_OFFSET, 32'd5);
   endtask
 
-  task automatic test_joint_reset();
+  task automatic test_joint_reset(input int low_cycles);
     write_word(INTERLEAVE_OFFSET, 32'd5);
+    write_word(CONTROL_OFFSET, 32'd0);
     fire_events();
     axil_align();
     core_reset_low();
     axil_reset_low();
-    cycles(9);
+    cycles(low_cycles);
     core_reset_high();
     axil_reset_high();
     cycles(4);
     expect_read(INTERLEAVE_OFFSET, 32'd0);
+    expect_read(CONTROL_OFFSET, 32'd1);
     expect_counters(0);
+  endtask
+
+  // An AXI4-Lite reset inside a core reset returns ENABLE and INTERLEAVE to
+  // their reset values. One that ends before the core reset begins does not.
+  task automatic test_overlapping_resets();
+    write_word(INTERLEAVE_OFFSET, 32'd6);
+    write_word(CONTROL_OFFSET, 32'd0);
+    axil_align();
+    core_reset_low();
+    cycles(6);
+    axil_align();
+    axil_reset_low();
+    axil_align();
+    axil_reset_high();
+    cycles(8);
+    core_reset_high();
+    cycles(4);
+    expect_read(INTERLEAVE_OFFSET, 32'd0);
+    expect_read(CONTROL_OFFSET, 32'd1);
+
+    write_word(INTERLEAVE_OFFSET, 32'd6);
+    write_word(CONTROL_OFFSET, 32'd0);
+    axil_align();
+    axil_reset_low();
+    axil_align();
+    axil_reset_high();
+    cycles(8);
+    core_reset_low();
+    cycles(6);
+    core_reset_high();
+    cycles(4);
+    expect_read(INTERLEAVE_OFFSET, 32'd6);
+    expect_read(CONTROL_OFFSET, 32'd0);
+    write_word(INTERLEAVE_OFFSET, 32'd0);
+    write_word(CONTROL_OFFSET, 32'd1);
   endtask
 
   // ==========================================================================
@@ -785,7 +832,9 @@ module axil_registers_tb;
     test_axil_reset(1);
     test_axil_reset(3);
     test_core_reset(3);
-    test_joint_reset();
+    test_overlapping_resets();
+    test_joint_reset(8);
+    test_joint_reset(9);
     test_map();
 
     if (errors == 0) begin
