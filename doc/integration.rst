@@ -213,7 +213,8 @@ each can be asserted alone, with the effects given in the following table.
                    the media ports are discarded. Expected sequence values return
                    to 0, the cache is invalidated and the counters are cleared.
                    ``ingress_ready`` stays low through a 256-cycle sweep after the
-                   reset. The configuration is kept, and ``axil_clk`` keeps running
+                   reset. An indirect read in progress is performed after the
+                   sweep. The configuration is kept, and ``axil_clk`` keeps running
                    (Specification, section 3.2).
    ``axil_rst_n``  An AXI4-Lite transaction in progress is abandoned, and
                    INDIRECT_SELECT returns to zero. ENABLE and INTERLEAVE are

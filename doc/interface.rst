@@ -113,6 +113,8 @@ fixed outcome unless the order is stated to be free.
    a fill for a page that nobody waits for         discarded and counted in STRAY_FILLS
    INVALIDATE while a miss waits                   the sweep starts after the miss completes
    indirect read and traffic                       the entry as stored; it can lack the last two updates
+   indirect read and a core reset                  performed after the sweep unless performed by edge
+                                                   k + 2 (Specification, section 3.2)
    NACKs and media beats                           order between the two ports is free
    beats on different media ports                  order between ports is free
    AXI4-Lite read and write of one register        a read in the same axil_clk cycle returns the old

@@ -395,6 +395,9 @@ with ``ingress_ready`` low. A core reset therefore has the following effects:
   requesters restart at sequence number 0 and reissue unfinished requests.
 * The counters return to zero. ENABLE, INTERLEAVE and INDIRECT_SELECT are
   kept.
+* An indirect read that is not performed by edge *k* + 2, including every read
+  commanded while ``rst_n`` is low, is performed after the sweep and returns
+  the cleared entry. STATUS.INDIRECT_BUSY stays high until then.
 * A fill that arrives after the reset for a miss made before it is discarded
   unless its page is the one that S waits for.
 
@@ -419,7 +422,9 @@ at which the logic of both domains is in reset, which is an edge from *j* + 2 to
 *n* + 1 that is also a ``clk`` edge from *k* + 2 to *m* + 1 (section 3.2). The
 power-up reset of section 3.1 always holds such an edge. Stage S is in reset at
 that edge, so every descriptor after the reset is cut with the reset values
-until software writes the registers again.
+until software writes the registers again. Such a reset of both domains also
+clears STATUS.INDIRECT_BUSY and drops an indirect read that has not been
+performed.
 
 4 Registers
 ===========

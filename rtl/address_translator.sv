@@ -8,6 +8,7 @@ module address_translator
   input  logic                                 clk,
   input  logic                                 core_reset,
   input  logic                                 core_port_reset,
+  input  logic                                 full_reset,
 
   // lookups of stages L and C
   input  logic                                 pipeline_stall,
@@ -175,8 +176,11 @@ module address_translator
 
   assign indirect_go = indirect_pending & ~sweep_active & ~fill_write;
 
+  // A core reset alone keeps a waiting read, which the sweep then holds
+  // until the macros are cleared. A read that goes in the cycle before the
+  // reset takes hold completes with the entry as stored.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (full_reset) begin
       indirect_pending <= 1'b0;
       indirect_done    <= 1'b0;
     end else begin

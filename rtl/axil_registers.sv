@@ -11,6 +11,7 @@ module axil_registers (
   input  logic         core_reset,
   input  logic         axil_reset,
   input  logic         axil_port_reset,
+  output logic         full_reset,
 
   // AXI4-Lite
   input  logic         axil_awvalid,
@@ -122,9 +123,6 @@ module axil_registers (
   logic        clear_flag;
   logic        command_flag;
 
-  // both domains in reset
-  logic        full_reset;
-
   // core domain
   logic [COUNTERS-1:0] counter_event;
   logic [31:0]         counter [COUNTERS];
@@ -183,10 +181,11 @@ module axil_registers (
   // Configuration
   // ==========================================================================
 
-  // ENABLE and INTERLEAVE are reset only while the logic of both domains is
-  // in reset, as at power-up. A reset of one domain alone keeps them, so
-  // requests inside the core are never cut at two interleaves and a closed
-  // ingress stays closed.
+  // ENABLE, INTERLEAVE and the indirect read in progress are reset only while
+  // the logic of both domains is in reset, as at power-up. A reset of one
+  // domain alone keeps them, so requests inside the core are never cut at two
+  // interleaves, a closed ingress stays closed, and a command written during
+  // a core reset is served after the sweep.
   assign full_reset = axil_reset && core_reset;
 
   always_ff @(posedge axil_clk) begin
@@ -272,9 +271,9 @@ module axil_registers (
   // Indirect access
   // ==========================================================================
 
-  // A command sets BUSY even when one is already busy, and a core reset clears it.
+  // A command sets BUSY even when one is already busy.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (full_reset) begin
       indirect_busy <= 1'b0;
     end else if (indirect_request) begin
       indirect_busy <= 1'b1;

@@ -86,6 +86,7 @@ module request_decoder
   logic core_port_reset;
   logic axil_reset;
   logic axil_port_reset;
+  logic full_reset;
 
   clock_reset u_clock_reset (
     .clk             (clk),
@@ -266,6 +267,7 @@ module request_decoder
     .clk                  (clk),
     .core_reset           (core_reset),
     .core_port_reset      (core_port_reset),
+    .full_reset           (full_reset),
     .pipeline_stall       (pipeline_stall),
     .lookup_set           (set_of(descriptor.line_address)),
     .c_page               (c_page),
@@ -500,6 +502,7 @@ module request_decoder
     .core_reset         (core_reset),
     .axil_reset         (axil_reset),
     .axil_port_reset    (axil_port_reset),
+    .full_reset         (full_reset),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),
     .axil_awaddr        (axil_awaddr),

@@ -2676,6 +2676,8 @@ module request_decoder_tb;
       reset_after_command();
       reset_sweep_last();
       check_counters("reset_core");
+      reset_indirect_read();
+      check_counters("indirect read across a core reset");
     endtask
 
     // The link holds a copy of an executed packet with sequence number 0
@@ -2751,6 +2753,75 @@ module request_decoder_tb;
         wait_quiet("sweep order");
         check_sequence_entry(candidates[i]);
       end
+    endtask
+
+    // Requester 7 sends two packets to a page of set 90, so that its entry
+    // and a way of set 90 are not zero, and software reads one of them.
+    // It selects requester 201 or set 200 way 2, which hold zero, and
+    // writes INDIRECT_COMMAND from 16 clk cycles before to 8 after the edge
+    // at which rst_n is first low, so that the command reaches the core
+    // before, as and after the reset takes hold. rst_n rises four cycles
+    // after the write response. INDIRECT_LOW and INDIRECT_HIGH must hold
+    // zero once STATUS.INDIRECT_BUSY is low, never the entry read before.
+    task reset_indirect_read();
+      page_t page = page_number(90, 29'h06000);
+      for (int target = 0; target < 2; target++)
+        for (int offset = -16; offset <= 8; offset++) begin
+          logic [63:0] entry;
+          logic [31:0] select = target ? 32'h0000_12C8 : 32'd201;
+
+          // a non-zero entry read first
+          while (!ingress_ready)
+            @(posedge clk);
+          send(request(OPCODE_READ, 7, 1, line_at(page, 16)));
+          send(request(OPCODE_READ, 7, 1, line_at(page, 17)));
+          wait_quiet("indirect read across a core reset");
+          if (target) begin
+            indirect_read(32'h0000_1000 | 32'(page[7:0]), entry);
+            if (!entry[63] || entry !== cache_entry(90, 0))
+              error($sformatf("cache set 90 way 0 reads %h, expected %h", entry, cache_entry(90, 0)));
+          end else
+            check_sequence_entry(7);
+
+          // then an entry that holds zero, read across the reset
+          axil_write(REG_INDIRECT_SELECT, select);
+          indirect_command_across_reset(offset, entry);
+          if (entry !== 64'd0)
+            error($sformatf("indirect read of %s written at offset %0d of a core reset returned %h, expected 0",
+                            target ? "set 200 way 2" : "requester 201", offset, entry));
+        end
+    endtask
+
+    task indirect_command_across_reset(int offset, output logic [63:0] entry);
+      axil_op      command;
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+      if (offset < 0) begin
+        command = axil_post_write(REG_INDIRECT_COMMAND, 32'h1);
+        wait_cycles(-offset - 1);
+        core_reset_pulse(40);
+      end else begin
+        core_reset_pulse(40);
+        wait_cycles(offset);
+        command = axil_post_write(REG_INDIRECT_COMMAND, 32'h1);
+      end
+      axil_wait(command);
+      if (!core_reset_released)
+        core_reset_left = 4;
+      wait_core_reset_done();
+
+      // poll BUSY, then read the entry
+      for (int i = 0; i < 200; i++) begin
+        axil_read(REG_STATUS, status);
+        if (!status[STATUS_BUSY])
+          break;
+        if (i == 199)
+          error("STATUS.INDIRECT_BUSY stays high after a core reset");
+      end
+      axil_read(REG_INDIRECT_LOW, low);
+      axil_read(REG_INDIRECT_HIGH, high);
+      entry = {high, low};
     endtask
 
     // ------------------------------------------------------------------------

@@ -41,6 +41,7 @@ module axil_registers_tb;
   logic        core_port_reset;
   logic        axil_reset;
   logic        axil_port_reset;
+  logic        full_reset;
 
   logic        axil_awvalid;
   logic        axil_awready;
@@ -604,7 +605,8 @@ module axil_registers_tb;
   endtask
 
   // rst_n low for the given cycles, with events and an indirect read in
-  // flight; the event seen at edge m+2 is the first one counted
+  // flight; the event seen at edge m+2 is the first one counted, and BUSY
+  // stays high until the read is answered
   task automatic test_core_reset(input int low_cycles);
     logic [31:0] status;
     int          flits;
@@ -644,11 +646,21 @@ module axil_registers_tb;
     expect_read(ISSUED_OFFSET, 32'd0);
     expect_read(INTERLEAVE_OFFSET, 32'd7);
     axil_read(STATUS_OFFSET, status);
-    if (status[3] !== 1'b0) begin
-      fail("INDIRECT_BUSY kept over a core reset");
+    if (status[3] !== 1'b1) begin
+      fail("INDIRECT_BUSY cleared by a core reset alone");
     end
     responder_enabled = 1'b1;
     responder_delay   = 2;
+    write_word(INDIRECT_SELECT_OFFSET, 32'h0000_0107);
+    write_word(INDIRECT_COMMAND_OFFSET, 32'd0);
+    cycles(8);
+    axil_read(STATUS_OFFSET, status);
+    if (status[3] !== 1'b0) begin
+      fail("INDIRECT_BUSY not cleared by indirect_done");
+    end
+    expect_read(INDIRECT_LOW_OFFSET, 32'h075A_5A5A);
+    expect_read(INDIRECT_HIGH_OFFSET, 32'hA5A5_A501);
+    write_word(INDIRECT_SELECT_OFFSET, 32'd0);
     write_word(CONTROL_OFFSET, 32'd5);
   endtask
 
@@ -729,8 +741,11 @@ module axil_registers_tb;
   endtask
 
   task automatic test_joint_reset(input int low_cycles);
+    logic [31:0] status;
+    responder_enabled = 1'b0;
     write_word(INTERLEAVE_OFFSET, 32'd5);
     write_word(CONTROL_OFFSET, 32'd0);
+    write_word(INDIRECT_COMMAND_OFFSET, 32'd0);
     fire_events();
     axil_align();
     core_reset_low();
@@ -742,6 +757,11 @@ module axil_registers_tb;
     expect_read(INTERLEAVE_OFFSET, 32'd0);
     expect_read(CONTROL_OFFSET, 32'd1);
     expect_counters(0);
+    axil_read(STATUS_OFFSET, status);
+    if (status[3] !== 1'b0) begin
+      fail("INDIRECT_BUSY kept over a reset of both domains");
+    end
+    responder_enabled = 1'b1;
   endtask
 
   // An AXI4-Lite reset inside a core reset returns ENABLE and INTERLEAVE to
