@@ -393,8 +393,9 @@ with ``ingress_ready`` low. A core reset therefore has the following effects:
   reset with the core domain and discard such a piece.
 * Every expected value returns to 0 and every cache entry becomes invalid. All
   requesters restart at sequence number 0 and reissue unfinished requests.
-* The counters return to zero. ENABLE, INTERLEAVE and INDIRECT_SELECT are
-  kept.
+* The counters return to zero, and a counter read whose address is taken at
+  an ``axil_clk`` edge from *k* + 1 to *m* returns zero. ENABLE, INTERLEAVE and
+  INDIRECT_SELECT are kept.
 * An indirect read that is not performed by edge *k* + 2, including every read
   commanded while ``rst_n`` is low, is performed after the sweep and returns
   the cleared entry. STATUS.INDIRECT_BUSY stays high until then.
@@ -436,7 +437,8 @@ The counters are 32 bits, wrap, and are cleared by a core reset and by
 CLEAR_COUNTERS. ENABLE low holds ``ingress_ready`` low. STATUS.IDLE is high when
 no descriptor is queued or in stages L to T and every queue is empty.
 
-An indirect read takes one cycle of the selected macro's read port between
+An indirect read uses INDIRECT_SELECT as it stands when INDIRECT_COMMAND is
+written. It takes one cycle of the selected macro's read port between
 descriptors, and STATUS.INDIRECT_BUSY is high until INDIRECT_LOW and
 INDIRECT_HIGH hold the entry. The entry is read as stored, so it can lack an
 update made in the last two cycles.

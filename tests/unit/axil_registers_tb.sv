@@ -664,6 +664,19 @@ module axil_registers_tb;
     write_word(CONTROL_OFFSET, 32'd5);
   endtask
 
+  // counter reads whose address is taken from edge k+1 to m return zero
+  task automatic test_counters_in_reset();
+    write_word(CONTROL_OFFSET, 32'd5);
+    fire_events();
+    core_reset_low();
+    cycles(1);
+    expect_read(FLITS_OFFSET, 32'd0);
+    expect_read(ISSUED_OFFSET, 32'd0);
+    cycles(2);
+    core_reset_high();
+    cycles(4);
+  endtask
+
   // axil_rst_n low for the given axil_clk cycles, with a write abandoned in
   // it and another held valid across it; ENABLE and INTERLEAVE are kept
   task automatic test_axil_reset(input int low_cycles);
@@ -852,6 +865,7 @@ module axil_registers_tb;
     test_axil_reset(1);
     test_axil_reset(3);
     test_core_reset(3);
+    test_counters_in_reset();
     test_overlapping_resets();
     test_joint_reset(8);
     test_joint_reset(9);
