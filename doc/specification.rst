@@ -424,8 +424,8 @@ at which the logic of both domains is in reset, which is an edge from *j* + 2 to
 power-up reset of section 3.1 always holds such an edge. Stage S is in reset at
 that edge, so every descriptor after the reset is cut with the reset values
 until software writes the registers again. Such a reset of both domains also
-clears STATUS.INDIRECT_BUSY and drops an indirect read that has not been
-performed.
+clears STATUS.INDIRECT_BUSY and drops an indirect read in progress, so
+INDIRECT_LOW and INDIRECT_HIGH keep the entry last read.
 
 4 Registers
 ===========

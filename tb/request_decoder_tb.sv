@@ -2678,6 +2678,8 @@ module request_decoder_tb;
       check_counters("reset_core");
       reset_indirect_read();
       check_counters("indirect read across a core reset");
+      reset_both_domains();
+      check_counters("reset of both domains");
     endtask
 
     // The link holds a copy of an executed packet with sequence number 0
@@ -2822,6 +2824,65 @@ module request_decoder_tb;
       axil_read(REG_INDIRECT_LOW, low);
       axil_read(REG_INDIRECT_HIGH, high);
       entry = {high, low};
+    endtask
+
+    // axil_rst_n joins a core reset while a read waits behind its sweep. The
+    // reset of both domains drops the read and clears BUSY, INDIRECT_LOW and
+    // INDIRECT_HIGH keep the entry last read, and ENABLE and INTERLEAVE
+    // return to their reset values. The divider stops while both are low, so
+    // the AXI4-Lite master pauses as it does at power-up.
+    task reset_both_domains();
+      page_t       page = page_number(90, 29'h06000);
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+
+      // requester 7's entry read last, then a configuration other than the reset one
+      while (!ingress_ready)
+        @(posedge clk);
+      send(request(OPCODE_READ, 7, 1, line_at(page, 16)));
+      send(request(OPCODE_READ, 7, 1, line_at(page, 17)));
+      wait_quiet("reset of both domains");
+      check_sequence_entry(7);
+      set_interleave_quiet(5);
+      axil_write(REG_CONTROL, 32'h0);
+      axil_write(REG_INDIRECT_SELECT, 32'd201);
+
+      // a command that waits behind the core reset's sweep
+      core_reset_pulse(60);
+      wait_cycles(4);
+      axil_write(REG_INDIRECT_COMMAND, 32'h1);
+      axil_expect(REG_STATUS, 32'h8, 32'h8);
+
+      // axil_rst_n low from the first clk cycle after an axil_clk edge
+      do
+        @(negedge clk);
+      while (axil_phase);
+      axil_running = 0;
+      axil_rst_n   = 1'b0;
+      wait_core_reset_done();
+      @(negedge clk);
+      axil_rst_n          = 1'b1;
+      axil_running_cycles = 0;
+      axil_running        = 1;
+      request_decoder_model::set_interleave(0);
+
+      // after the sweep
+      while (!ingress_ready)
+        @(posedge clk);
+      axil_read(REG_STATUS, status);
+      if (status[STATUS_BUSY])
+        error("STATUS.INDIRECT_BUSY high after a reset of both domains");
+      axil_read(REG_INDIRECT_LOW, low);
+      axil_read(REG_INDIRECT_HIGH, high);
+      if ({high, low} !== 64'd2)
+        error($sformatf("INDIRECT_LOW/HIGH read %h after a reset of both domains, expected requester 7's entry 2",
+                        {high, low}));
+      axil_expect(REG_CONTROL, 32'h1, 32'h7);
+      axil_expect(REG_INTERLEAVE, 32'h0, 32'hF);
+      axil_expect(REG_INDIRECT_SELECT, 32'h0, 32'h13FF);
+      spread_traffic(60, warm_pages, 0, 8);
+      wait_quiet("reset of both domains", 60000);
     endtask
 
     // ------------------------------------------------------------------------
