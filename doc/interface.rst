@@ -117,11 +117,14 @@ fixed outcome unless the order is stated to be free.
                                                    leaves S at that edge, and otherwise misses again
                                                    after the sweep
    indirect read and traffic                       the entry as stored; it can lack the last two updates
+   indirect read and a core reset                  performed after the sweep unless performed by edge
+                                                   k + 2 (Specification, section 3.2)
    NACKs and media beats                           order between the two ports is free
    beats on different media ports                  order between ports is free
    AXI4-Lite read and write of one register        a read in the same axil_clk cycle returns the old
                                                    value
    INTERLEAVE written during traffic               order of requests across the change is free
+   an AXI4-Lite reset during traffic               no effect on requests (ENABLE and INTERLEAVE are kept)
    ==============================================  =====================================================
 
 3 Registers
@@ -130,7 +133,9 @@ fixed outcome unless the order is stated to be free.
 The registers are 32 bits wide on word addresses, and address bits 1:0 are
 ignored. An unmapped address reads zero and ignores writes. Bits outside the
 fields read zero and ignore writes. Every response is OKAY. Byte strobes are
-honoured, and a write-one bit acts when its byte's strobe is set. The registers
+honoured, and a write-one bit acts when its byte's strobe is set. The reset
+values are those after power-up, and the Specification, sections 3.2 and 3.3,
+gives what a reset of one domain alone does to the registers. The registers
 are listed in the following table.
 
 .. table:: Table 5. Register map

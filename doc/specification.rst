@@ -408,22 +408,39 @@ of this sweep. A core reset therefore has the following effects:
   reset with the core domain and discard such a piece.
 * Every expected value returns to 0 and every cache entry becomes invalid. All
   requesters restart at sequence number 0 and reissue unfinished requests.
-* The counters return to zero. The configuration, which is in the AXI4-Lite
-  domain, is kept.
+* The counters return to zero, and a counter read whose address is taken at
+  an ``axil_clk`` edge from *k* + 1 to *m* returns zero. ENABLE, INTERLEAVE and
+  INDIRECT_SELECT are kept.
+* An indirect read that is not performed by edge *k* + 2, including every read
+  commanded while ``rst_n`` is low, is performed after the sweep and returns
+  the cleared entry. STATUS.INDIRECT_BUSY stays high until then.
 * A fill that arrives after the reset for a miss made before it is discarded
   unless its page is the one that S waits for.
 
 3.3 AXI4-Lite reset
 -------------------
 
-``axil_rst_n`` is active low and synchronous to ``axil_clk``. It acts as
-``rst_n`` does, counted in ``axil_clk`` edges: ``axil_awready``, ``axil_wready``,
-``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low from the first
-``axil_clk`` edge at which it is sampled low, and the slave's logic is in reset
-one ``axil_clk`` edge later. A transaction in progress is abandoned. The
-configuration registers return to their reset values, which take effect in the
-core from the following cycle, and traffic continues. The counters are not
-affected.
+``axil_rst_n`` is active low and synchronous to ``axil_clk``. Let edge *j* be
+the first rising edge of ``axil_clk`` at which it is low, and edge *n* the first
+at which it is high again. ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` are low from edge *j* until at least edge
+*n* + 2. The slave's logic is in reset from edge *j* + 2, two ``axil_clk`` edges
+later, to edge *n* + 1. No transfer completes at edges *j* + 1 to *n* + 2, and a
+transaction in progress is abandoned.
+
+A reset of the AXI4-Lite domain alone returns INDIRECT_SELECT to zero. ENABLE
+and INTERLEAVE are kept, so stage S cuts every request at the same INTERLEAVE
+before, during and after the reset, and an ingress closed by ENABLE stays
+closed. Traffic continues, and the counters and STATUS are not affected.
+
+ENABLE and INTERLEAVE return to their reset values only at an ``axil_clk`` edge
+at which the logic of both domains is in reset, which is an edge from *j* + 2 to
+*n* + 1 that is also a ``clk`` edge from *k* + 2 to *m* + 1 (section 3.2). The
+power-up reset of section 3.1 always holds such an edge. Stage S is in reset at
+that edge, so every descriptor after the reset is cut with the reset values
+until software writes the registers again. Such a reset of both domains also
+clears STATUS.INDIRECT_BUSY and drops an indirect read in progress, so
+INDIRECT_LOW and INDIRECT_HIGH keep the entry last read.
 
 4 Registers
 ===========
@@ -438,7 +455,8 @@ CLEAR_COUNTERS. Writing ENABLE low holds ``ingress_ready`` low from the
 response. STATUS.IDLE is high when no descriptor is queued or in stages L to T
 and every queue is empty.
 
-An indirect read takes one cycle of the selected macro's read port between
+An indirect read uses INDIRECT_SELECT as it stands when INDIRECT_COMMAND is
+written. It takes one cycle of the selected macro's read port between
 descriptors, and STATUS.INDIRECT_BUSY is high until INDIRECT_LOW and
 INDIRECT_HIGH hold the entry. The entry is read as stored, so it can lack an
 update made in the last two cycles.

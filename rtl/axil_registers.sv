@@ -11,6 +11,7 @@ module axil_registers (
   input  logic         core_reset,
   input  logic         axil_reset,
   input  logic         axil_port_reset,
+  output logic         full_reset,
 
   // AXI4-Lite
   input  logic         axil_awvalid,
@@ -180,13 +181,17 @@ module axil_registers (
   // Configuration
   // ==========================================================================
 
+  // ENABLE, INTERLEAVE and the indirect read in progress are reset only while
+  // the logic of both domains is in reset, as at power-up. A reset of one
+  // domain alone keeps them, so requests inside the core are never cut at two
+  // interleaves, a closed ingress stays closed, and a command written during
+  // a core reset is served after the sweep.
+  assign full_reset = axil_reset && core_reset;
+
   always_ff @(posedge axil_clk) begin
-    if (axil_reset) begin
+    if (full_reset) begin
       config_enable     <= 1'b1;
       config_interleave <= 4'd0;
-      indirect_index    <= 8'd0;
-      indirect_way      <= 2'd0;
-      indirect_target   <= 1'b0;
     end else begin
       if (control_write && write_strobe[0]) begin
         config_enable <= write_data[0];
@@ -194,6 +199,18 @@ module axil_registers (
       if (interleave_write && write_strobe[0]) begin
         config_interleave <= write_data[3:0] > INTERLEAVE_LIMIT ? INTERLEAVE_LIMIT : write_data[3:0];
       end
+    end
+  end
+
+  // The AXI4-Lite reset alone clears the selection. The core copies it two clk
+  // edges after a command is performed, and a reset that begins after the
+  // command clears it no earlier than six.
+  always_ff @(posedge axil_clk) begin
+    if (axil_reset) begin
+      indirect_index  <= 8'd0;
+      indirect_way    <= 2'd0;
+      indirect_target <= 1'b0;
+    end else begin
       if (select_write && write_strobe[0]) begin
         indirect_index <= write_data[7:0];
       end
@@ -254,9 +271,9 @@ module axil_registers (
   // Indirect access
   // ==========================================================================
 
-  // A command sets BUSY even when one is already busy, and a core reset clears it.
+  // A command sets BUSY even when one is already busy.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (full_reset) begin
       indirect_busy <= 1'b0;
     end else if (indirect_request) begin
       indirect_busy <= 1'b1;

@@ -2931,6 +2931,10 @@ module request_decoder_tb;
       reset_after_command();
       reset_sweep_last();
       check_counters("reset_core");
+      reset_indirect_read();
+      check_counters("indirect read across a core reset");
+      reset_both_domains();
+      check_counters("reset of both domains");
     endtask
 
     // The link holds a copy of an executed packet with sequence number 0
@@ -3008,6 +3012,134 @@ module request_decoder_tb;
       end
     endtask
 
+    // Requester 7 sends two packets to a page of set 90, so that its entry
+    // and a way of set 90 are not zero, and software reads one of them.
+    // It selects requester 201 or set 200 way 2, which hold zero, and
+    // writes INDIRECT_COMMAND from 16 clk cycles before to 8 after the edge
+    // at which rst_n is first low, so that the command reaches the core
+    // before, as and after the reset takes hold. rst_n rises four cycles
+    // after the write response. INDIRECT_LOW and INDIRECT_HIGH must hold
+    // zero once STATUS.INDIRECT_BUSY is low, never the entry read before.
+    task reset_indirect_read();
+      page_t page = page_number(90, 29'h06000);
+      for (int target = 0; target < 2; target++)
+        for (int offset = -16; offset <= 8; offset++) begin
+          logic [63:0] entry;
+          logic [31:0] select = target ? 32'h0000_12C8 : 32'd201;
+
+          // a non-zero entry read first
+          while (!ingress_ready)
+            @(posedge clk);
+          send(request(OPCODE_READ, 7, 1, line_at(page, 16)));
+          send(request(OPCODE_READ, 7, 1, line_at(page, 17)));
+          wait_quiet("indirect read across a core reset");
+          if (target) begin
+            indirect_read(32'h0000_1000 | 32'(page[7:0]), entry);
+            if (!entry[63] || entry !== cache_entry(90, 0))
+              error($sformatf("cache set 90 way 0 reads %h, expected %h", entry, cache_entry(90, 0)));
+          end else
+            check_sequence_entry(7);
+
+          // then an entry that holds zero, read across the reset
+          axil_write(REG_INDIRECT_SELECT, select);
+          indirect_command_across_reset(offset, entry);
+          if (entry !== 64'd0)
+            error($sformatf("indirect read of %s written at offset %0d of a core reset returned %h, expected 0",
+                            target ? "set 200 way 2" : "requester 201", offset, entry));
+        end
+    endtask
+
+    task indirect_command_across_reset(int offset, output logic [63:0] entry);
+      axil_op      command;
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+      if (offset < 0) begin
+        command = axil_post_write(REG_INDIRECT_COMMAND, 32'h1);
+        wait_cycles(-offset - 1);
+        core_reset_pulse(40);
+      end else begin
+        core_reset_pulse(40);
+        wait_cycles(offset);
+        command = axil_post_write(REG_INDIRECT_COMMAND, 32'h1);
+      end
+      axil_wait(command);
+      if (!core_reset_released)
+        core_reset_left = 4;
+      wait_core_reset_done();
+
+      // poll BUSY, then read the entry
+      for (int i = 0; i < 200; i++) begin
+        axil_read(REG_STATUS, status);
+        if (!status[STATUS_BUSY])
+          break;
+        if (i == 199)
+          error("STATUS.INDIRECT_BUSY stays high after a core reset");
+      end
+      axil_read(REG_INDIRECT_LOW, low);
+      axil_read(REG_INDIRECT_HIGH, high);
+      entry = {high, low};
+    endtask
+
+    // axil_rst_n joins a core reset while a read waits behind its sweep. The
+    // reset of both domains drops the read and clears BUSY, INDIRECT_LOW and
+    // INDIRECT_HIGH keep the entry last read, and ENABLE and INTERLEAVE
+    // return to their reset values. The divider stops while both are low, so
+    // the AXI4-Lite master pauses as it does at power-up.
+    task reset_both_domains();
+      page_t       page = page_number(90, 29'h06000);
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+
+      // requester 7's entry read last, then a configuration other than the reset one
+      while (!ingress_ready)
+        @(posedge clk);
+      send(request(OPCODE_READ, 7, 1, line_at(page, 16)));
+      send(request(OPCODE_READ, 7, 1, line_at(page, 17)));
+      wait_quiet("reset of both domains");
+      check_sequence_entry(7);
+      set_interleave_quiet(5);
+      axil_write(REG_CONTROL, 32'h0);
+      axil_write(REG_INDIRECT_SELECT, 32'd201);
+
+      // a command that waits behind the core reset's sweep
+      core_reset_pulse(60);
+      wait_cycles(4);
+      axil_write(REG_INDIRECT_COMMAND, 32'h1);
+      axil_expect(REG_STATUS, 32'h8, 32'h8);
+
+      // axil_rst_n low from the first clk cycle after an axil_clk edge
+      do
+        @(negedge clk);
+      while (axil_phase);
+      axil_running = 0;
+      axil_rst_n   = 1'b0;
+      wait_core_reset_done();
+      @(negedge clk);
+      axil_rst_n          = 1'b1;
+      axil_running_cycles = 0;
+      axil_running        = 1;
+      request_decoder_model::set_interleave(0);
+
+      // after the sweep
+      while (!ingress_ready)
+        @(posedge clk);
+      axil_read(REG_STATUS, status);
+      if (status[STATUS_BUSY])
+        error("STATUS.INDIRECT_BUSY high after a reset of both domains");
+      axil_read(REG_INDIRECT_LOW, low);
+      axil_read(REG_INDIRECT_HIGH, high);
+      if ({high, low} !== 64'd2)
+        error($sformatf("INDIRECT_LOW/HIGH read %h after a reset of both domains, expected requester 7's entry 2",
+                        {high, low}));
+      axil_expect(REG_CONTROL, 32'h1, 32'h7);
+      axil_expect(REG_INTERLEAVE, 32'h0, 32'hF);
+      axil_expect(REG_INDIRECT_SELECT, 32'h0, 32'h13FF);
+      spread_traffic(60, warm_pages, 0, 8);
+      wait_quiet("reset of both domains", 60000);
+    endtask
+
     // ------------------------------------------------------------------------
     // Test: AXI4-Lite reset alone
     // ------------------------------------------------------------------------
@@ -3032,39 +3164,132 @@ module request_decoder_tb;
         error($sformatf("read offered through the AXI4-Lite reset returned %h", read.read_data));
       if (read.ar_edge <= axil_reset_m + 2)
         error($sformatf("read taken at axil edge %0d, reset ended at %0d", read.ar_edge, axil_reset_m));
-      axil_expect(REG_INTERLEAVE, 32'h0, 32'hF);
+      axil_expect(REG_INTERLEAVE, 32'h3, 32'hF);
       axil_expect(REG_INDIRECT_SELECT, 32'h0, 32'h13FF);
       axil_expect(REG_CONTROL, 32'h1, 32'h7);
-      request_decoder_model::set_interleave(0);
       wait_quiet("first AXI4-Lite reset", 60000);
       check_counters("first AXI4-Lite reset");
 
-      // ENABLE low holds the traffic; the reset restores ENABLE and traffic goes on
+      // ENABLE low holds the traffic through the reset until software sets it
       set_interleave_quiet(3);
       axil_write(REG_CONTROL, 32'h0);
       wait_cycles(8);
       interleave_blind_traffic(100, 8);
       enable_low_check = 1;
       wait_cycles(100);
-      enable_low_check = 0;
       for (int i = 0; i < 3; i++)
         void'(axil_post_read(REG_FLITS));
-      axil_reset_pulse(random_range(2, 6));
+      axil_reset_pulse(random_range(1, 6));
       wait_axil_reset_done();
       wait_edge(axil_reset_m_cycle);
       write = axil_post_write(REG_INTERLEAVE, 32'h0000_0003);
       axil_wait(write);
       if (write.aw_edge <= axil_reset_m + 2)
         error($sformatf("write taken at axil edge %0d, reset ended at %0d", write.aw_edge, axil_reset_m));
+      axil_expect(REG_CONTROL, 32'h0, 32'h7);
       axil_expect(REG_INTERLEAVE, 32'h3, 32'hF);
+      wait_cycles(100);
+      enable_low_check = 0;
+      axil_write(REG_CONTROL, CONTROL_ENABLE);
       wait_quiet("second AXI4-Lite reset", 60000);
       check_counters("second AXI4-Lite reset");
 
-      // multi-line traffic after the reset, at the reset value of INTERLEAVE
+      reset_axil_line_order();
+      check_counters("line order");
+
+      // multi-line traffic at INTERLEAVE 0
       set_interleave_quiet(0);
       spread_traffic(200, warm_pages, 16, 16);
       wait_quiet("reset_axil");
       check_counters("reset_axil");
+    endtask
+
+    // A write and a read of each line of 0x300 to 0x3FF (bits 1:0 not 3) at
+    // line rate and INTERLEAVE 8, all to port 3, with a reset of 1, 2 or 3
+    // axil_clk cycles in mid-stream. In the first axil_clk cycle after it,
+    // software writes INTERLEAVE 8 and then ENABLE 1. Every request to a
+    // line must reach one port, in arrival order.
+    bit         line_watch;
+    logic [1:0] line_ops [int][$];
+    int         line_port [int];
+
+    task watch_lines(media_page_t media_page);
+      logic         valid [4];
+      logic         ready [4];
+      logic [143:0] data  [4];
+      while (line_watch) begin
+        @(negedge clk);
+        #(period_ns / 4);
+        valid = '{media0_valid, media1_valid, media2_valid, media3_valid};
+        ready = '{media0_ready, media1_ready, media2_ready, media3_ready};
+        data  = '{media0_data, media1_data, media2_data, media3_data};
+        for (int p = 0; p < 4; p++) begin
+          int    offset = int'(data[p][14:0]);
+          string kind   = (data[p][140:139] == MEDIA_WRITE) ? "write" : "read";
+          if (!valid[p] || !ready[p] || data[p][143:142] != KIND_COMMAND || data[p][42:15] != media_page)
+            continue;
+          if (!line_ops.exists(offset) || line_ops[offset].size() == 0) begin
+            error($sformatf("line %h: command on media%0d beyond the requests sent", 15'(offset), p));
+            continue;
+          end
+          if (line_port.exists(offset) && line_port[offset] != p)
+            error($sformatf("line %h: %s on media%0d, earlier requests to the line on media%0d", 15'(offset), kind, p,
+                            line_port[offset]));
+          if (data[p][140:139] != line_ops[offset][0])
+            error($sformatf("line %h: %s on media%0d out of arrival order", 15'(offset), kind, p));
+          line_port[offset] = p;
+          void'(line_ops[offset].pop_front());
+        end
+      end
+    endtask
+
+    task reset_axil_line_order();
+      page_t  page = warm_pages[0];
+      axil_op interleave_write;
+      axil_op control_write;
+      set_interleave_quiet(8);
+      set_all_ready(READY_ALWAYS);
+      for (int length = 1; length <= 3; length++) begin
+
+        // two rounds over the lines, each line written then read
+        line_ops.delete();
+        line_port.delete();
+        for (int round = 0; round < 2; round++)
+          for (int offset = 'h300; offset <= 'h3FF; offset++)
+            if (offset % 4 != 3) begin
+              send(request(OPCODE_WRITE, 24 + offset % 4, 1, line_at(page, offset)));
+              send(request(OPCODE_READ, 24 + offset % 4, 1, line_at(page, offset)));
+              line_ops[offset].push_back(MEDIA_WRITE);
+              line_ops[offset].push_back(MEDIA_READ);
+            end
+        line_watch = 1;
+        fork
+          watch_lines(media_page_of(page));
+        join_none
+
+        // reset in mid-stream, then INTERLEAVE and ENABLE written again at once
+        wait_cycles(random_range(300, 600));
+        axil_reset_pulse(length);
+        wait_axil_reset_done();
+        wait_edge(axil_reset_m_cycle);
+        interleave_write = axil_post_write(REG_INTERLEAVE, 32'h8);
+        control_write    = axil_post_write(REG_CONTROL, CONTROL_ENABLE);
+        axil_wait(control_write);
+        if (interleave_write.aw_edge <= axil_reset_m + 2)
+          error($sformatf("write taken at axil edge %0d, reset ended at %0d", interleave_write.aw_edge,
+                          axil_reset_m));
+        if (!ingress_busy())
+          error("line order: the stream ended before software wrote the configuration again");
+
+        // every request reached its line's port
+        wait_quiet("line order", 60000);
+        line_watch = 0;
+        wait_cycles(2);
+        foreach (line_ops[offset])
+          if (line_ops[offset].size() != 0)
+            error($sformatf("line %h: %0d requests never reached a port", 15'(offset), line_ops[offset].size()));
+        axil_expect(REG_INTERLEAVE, 32'h8, 32'hF);
+      end
     endtask
 
     // ------------------------------------------------------------------------
