@@ -32,14 +32,24 @@ Changes since the freeze:
   and hold -80.4 ps on the one endpoint
   ``u_clock_reset.axil_reset_sampled_reg/D`` from ``axil_rst_n``, a window
   that no repair can open.
-- Atomics alternate between the two payload banks. The bank travels with
-  the descriptor and the drain entry, and the drain reads each atomic from
-  its own bank and skips to the other of its two oldest pieces when the
-  preferred one's bank is being written (2.8). Reason, from the design review
-  (Design Review, row 16): atomics below line rate. A stream of atomics
-  alone read 175.1 Gb/s in the workload run (seed 1, RTL of commit 69a7f9b),
-  because every atomic was written to bank 0 and drained from it, two
-  accesses of one single-port bank for each 1.25 flits.
+- Atomics alternate between the two payload banks, and the drain reads each
+  atomic from its own bank (2.8). Reason (Design Review, row 16): a stream
+  of atomics alone read 175.1 Gb/s in the workload run (seed 1, RTL of
+  commit 69a7f9b), because every atomic was written to bank 0 and drained
+  from it.
+- Writes and atomics go to a drain slot of their port, which sends the
+  command with the first payload read, in place of the port lock of stage T
+  (2.7, 2.8). Reason (Design Review, rows 17 to 20): atomics alternating
+  between two ports read 0.68 to 0.71 of line rate, and a 4-line write
+  followed by an atomic to one of its ports 0.77.
+- ``MEDIA_QUEUE_DEPTH`` is 8, the planned depth, in place of 12 (7.4).
+  Reason: peak throughput does not depend on the depth, and the larger
+  queues served only the cell count.
+- ENABLE, INTERLEAVE and the indirect-read state are reset only while both
+  domains are in reset (3.3, 4). Reason: a reset of the AXI4-Lite domain
+  alone sent a write and a later read of one line to different ports, and
+  an indirect read written during a core reset returned a stale entry with
+  INDIRECT_BUSY low.
 
 The units of the block are listed in the following table.
 
