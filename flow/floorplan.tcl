@@ -52,6 +52,14 @@ set core_height [expr {max(round($core_height / $row_group), ceil(($payload_dept
 
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width  [snap [expr {$aspect * $die_height}] 0.432]
+
+# The height moves in steps of 2.16 um, so the die widens in steps of
+# 0.432 um while the start lies above the window's upper edge of 0.5 point
+# over the target.
+set upper_edge [expr {$utilization + 0.005}]
+while {($cell_area + $macro_area) / (($die_width - 2 * $margin) * $core_height) > $upper_edge} {
+  set die_width [expr {$die_width + 0.432}]
+}
 set core_width [expr {$die_width - 2 * $margin}]
 
 set core_west  $margin
