@@ -540,10 +540,14 @@ early: $(GLOBAL_DB)
 early-b0: $(GLOBAL_DB)
 	signoff run $(B0_CONFIG) --early $(GLOBAL_DB) -j $(SIGNOFF_CORES)
 
-# The mutant that the mutants check leaves alive (rtl/request_splitter.sv:437,
-# bit 0 of a stage T pointer distance held at 1): proved equivalent on the
-# splitter alone, whose inputs are all free, while the same bit held at 0
-# must be refuted, or the check fails. One thread, about 2.5 minutes.
+# The mutant that the mutants check leaves alive (rtl/request_decoder_pkg.sv:176,
+# the command beat's last bit held at 1 in the stage T path of port 1) is
+# proved equivalent at the ports wherever media1_valid is high. The proof
+# cuts every flip-flop of the splitter, the payload buffer and the media
+# queue. The mutant is not equivalent in every cycle, because a core reset
+# loads media1_data from the beat while media1_valid is low, and the check
+# must find that case. The same bit held at 0 and a drain command without
+# its slot must be refuted, or the check fails. One thread, about 45 seconds.
 mutant-proof:
 	scripts/mutant_equivalence.sh --work-dir build/mutant_proof
 
