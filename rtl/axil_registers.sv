@@ -185,8 +185,11 @@ module axil_registers (
   // the logic of both domains is in reset, as at power-up. A reset of one
   // domain alone keeps them, so requests inside the core are never cut at two
   // interleaves, a closed ingress stays closed, and a command written during
-  // a core reset is served after the sweep.
-  assign full_reset = axil_reset && core_reset;
+  // a core reset is served after the sweep. The clk registers of the
+  // indirect read take it only at axil_clk edges, as the configuration does,
+  // because a short rst_n pulse inside an AXI4-Lite reset can overlap it
+  // between two axil_clk edges alone.
+  assign full_reset = axil_reset && core_reset && axil_phase;
 
   always_ff @(posedge axil_clk) begin
     if (full_reset) begin

@@ -2935,6 +2935,10 @@ module request_decoder_tb;
       check_counters("indirect read across a core reset");
       reset_both_domains();
       check_counters("reset of both domains");
+      for (int axil_cycles = 1; axil_cycles <= 3; axil_cycles++)
+        for (int offset = 1; offset <= 3; offset++)
+          core_pulse_inside_axil_reset(axil_cycles, offset);
+      check_counters("core reset pulses inside AXI4-Lite resets");
     endtask
 
     // The link holds a copy of an executed packet with sequence number 0
@@ -3079,6 +3083,68 @@ module request_decoder_tb;
       axil_read(REG_INDIRECT_LOW, low);
       axil_read(REG_INDIRECT_HIGH, high);
       entry = {high, low};
+    endtask
+
+    // An indirect read waits behind a core reset's sweep, and a one-cycle
+    // rst_n pulse falls inside an AXI4-Lite reset, so that the two resets
+    // overlap only between axil_clk edges. That is no reset of both domains:
+    // the read is served after the sweep and returns requester 201's entry,
+    // zero, and INTERLEAVE keeps its value.
+    task core_pulse_inside_axil_reset(int axil_cycles, int offset);
+      page_t       page = page_number(90, 29'h06000);
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+      int          polls;
+      while (!ingress_ready)
+        @(posedge clk);
+      send(request(OPCODE_READ, 7, 1, line_at(page, 16)));
+      send(request(OPCODE_READ, 7, 1, line_at(page, 17)));
+      wait_quiet("core reset inside an AXI4-Lite reset");
+      check_sequence_entry(7);
+      set_interleave_quiet(5);
+      axil_write(REG_INDIRECT_SELECT, 32'd201);
+      core_reset_pulse(60);
+      wait_cycles(4);
+      axil_write(REG_INDIRECT_COMMAND, 32'h1);
+      axil_expect(REG_STATUS, 32'h8, 32'h8);
+      wait_core_reset_done();
+      wait_cycles(20);
+
+      // axil_rst_n low from the first clk cycle after an axil_clk edge
+      do
+        @(negedge clk);
+      while (axil_phase);
+      axil_running = 0;
+      axil_rst_n   = 1'b0;
+      repeat (offset) @(negedge clk);
+      core_reset_pulse(1);
+      wait_core_reset_done();
+      repeat (2 * axil_cycles) @(negedge clk);
+      while (!axil_phase)
+        @(negedge clk);
+      @(negedge clk);
+      axil_rst_n          = 1'b1;
+      axil_running_cycles = 0;
+      axil_running        = 1;
+
+      polls = 0;
+      do begin
+        axil_read(REG_STATUS, status);
+        polls++;
+      end while (status[3] && polls < 400);
+      if (status[3])
+        error($sformatf("core pulse inside AXI4-Lite reset (%0d, %0d): INDIRECT_BUSY high after %0d polls",
+                        axil_cycles, offset, polls));
+      axil_read(REG_INDIRECT_LOW, low);
+      axil_read(REG_INDIRECT_HIGH, high);
+      if ({high, low} !== 64'd0)
+        error($sformatf("core pulse inside AXI4-Lite reset (%0d, %0d): requester 201 read %h, expected 0",
+                        axil_cycles, offset, {high, low}));
+      axil_expect(REG_INTERLEAVE, 32'd5, 32'hF);
+      while (!ingress_ready)
+        @(posedge clk);
+      set_interleave_quiet(0);
     endtask
 
     // axil_rst_n joins a core reset while a read waits behind its sweep. The
