@@ -65,7 +65,8 @@ which are timed on ``axil_clk``. The ports are listed in the following table.
 
 Every valid/ready pair transfers when both are high at a rising edge of its
 clock. A sender that has raised valid holds it and its data until the transfer.
-A receiver may hold ready low for any time.
+A receiver may hold ready low for any time. Data is undefined while its valid
+is low.
 
 The miss word is given in the following table.
 
