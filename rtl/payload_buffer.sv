@@ -85,11 +85,7 @@ module payload_buffer
   logic [PORTS-1:0]       bank_free;
   logic [PORTS-1:0]       eligible;
   logic [PORTS-1:0]       hungry;
-  logic [PORTS-1:0]       hungry_class;
-  logic [PORTS-1:0]       urgent;
-  logic [PORTS-1:0]       class_eligible;
-  logic [PORTS-1:0]       mid_line;
-  logic [PORTS-1:0]       candidate;
+  logic [PORTS-1:0][2:0]  rank;
   logic [PORTS-1:0]       choice;
   logic                   read_issue;
   logic                   read_atomic;
@@ -115,23 +111,25 @@ module payload_buffer
     assign bank_free[port]      = !payload_write_valid || payload_write_bank != slot_read_bank[port];
   end
 
-  assign eligible  = slot_valid & credit_ok & bank_free;
-  assign hungry_class   = ((eligible & hungry) != '0) ? eligible & hungry : eligible;
-  assign urgent         = hungry_class & port_waiting;
-  assign class_eligible = (urgent != '0) ? urgent : hungry_class;
-  assign mid_line       = class_eligible & slot_half;
-  assign candidate      = (mid_line != '0) ? mid_line : class_eligible;
+  assign eligible = slot_valid & credit_ok & bank_free;
+
+  // The classes form a rank, and each slot is compared with every other at
+  // once, so that the choice is a few gates deep behind the bank check.
+  for (genvar port = 0; port < PORTS; port++) begin : g_rank
+    assign rank[port] = {hungry[port], port_waiting[port], slot_half[port]};
+  end
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      logic older_eligible;
-      older_eligible = 1'b0;
+      logic beaten;
+      beaten = 1'b0;
       for (int other = 0; other < PORTS; other++) begin
-        if (other != port && candidate[other] && slot_older[other*PORTS+port]) begin
-          older_eligible = 1'b1;
+        if (other != port && eligible[other]
+            && (rank[other] > rank[port] || (rank[other] == rank[port] && slot_older[other*PORTS+port]))) begin
+          beaten = 1'b1;
         end
       end
-      choice[port] = candidate[port] && !older_eligible;
+      choice[port] = eligible[port] && !beaten;
     end
   end
 
@@ -186,8 +184,8 @@ module payload_buffer
       end else if (choice[port]) begin
         slot_started[port] <= 1'b1;
         slot_half[port]    <= !slot_half[port] && !slot_atomic[port];
-        if (read_line_end) begin
-          slot_line[port]       <= read_line + 8'd1;
+        if (slot_half[port] || slot_atomic[port]) begin
+          slot_line[port]       <= slot_line[port] + 8'd1;
           slot_lines_left[port] <= slot_lines_left[port] - 2'd1;
         end
       end
