@@ -31,7 +31,9 @@ failing case worked by hand and then measured by the bench, and records the
 change that followed. Row 17 records the drain slots that replaced the port
 lock of rows 1 and 15, and rows 18 to 20 come from a review of that change,
 which read the Specification and the RTL and ran cycle traces in
-simulation. Sections named in the table are those of the
+simulation. Row 21 records the reset of the configuration and of the
+indirect read by both domains together, and rows 22 to 24 come from a
+review of that change, which enumerated reset orders in simulation. Sections named in the table are those of the
 Specification. The last column gives the outcome of the covering test or run
 and the commit it ran on, and planned means that it has not been made yet.
 
@@ -330,3 +332,53 @@ and the commit it ran on, and planned means that it has not been made yet.
        reaches its ports in cycles 6, 7, 10 and 11.
      - bench run ``latency``, directed trace
      - passes
+   * - 21
+     - A reset of one domain alone changes what live traffic uses
+     - An AXI4-Lite reset alone loaded INTERLEAVE with 0 and ENABLE with 1,
+       so a write and a later read of one line reached different ports, and a
+       closed ingress opened. An indirect read written during a core reset was
+       dropped, and INDIRECT_BUSY fell over the entry read before.
+     - major
+     - ENABLE, INTERLEAVE and the indirect-read state are reset only while
+       both domains are in reset (sections 3.3 and 4).
+     - bench runs ``reset_axil`` and ``reset_core``, unit bench
+       ``axil_registers``
+     - passes
+   * - 22
+     - A short core reset inside an AXI4-Lite reset drops an indirect read
+     - The indirect-read registers took the reset of both domains at every
+       ``clk`` edge, the configuration only at ``axil_clk`` edges. A
+       one-cycle ``rst_n`` pulse inside an AXI4-Lite reset overlaps the two
+       between ``axil_clk`` edges alone. A read waiting behind a core reset's
+       sweep was dropped, and requester 201's read returned requester 7's
+       entry with INDIRECT_BUSY low, in 9 of 9 cases.
+     - major
+     - The reset of both domains is taken only at ``axil_clk`` edges.
+     - bench run ``reset_core``, nine reset lengths and offsets
+     - passes
+   * - 23
+     - A second indirect read can meet the first one's macro access
+     - When a second INDIRECT_COMMAND reaches the core in the cycle in which
+       the first read takes the macro port, the held selection changes under
+       the first read, and INDIRECT_BUSY is low for one ``clk`` cycle before
+       the second read's entry is held. Seen at two delays behind an
+       INVALIDATE sweep. A STATUS poll and a read of INDIRECT_LOW still
+       returned the second read's entry.
+     - minor
+     - None in this revision. The fault predates row 21, and software that
+       writes INDIRECT_COMMAND only while INDIRECT_BUSY is low never meets it
+       (Integration Notes, section 10).
+     - directed trace, not kept in the bench
+     - open
+   * - 24
+     - Reset paths of ``axil_clk`` run at the core rate during a reset of both
+     - While both resets are low, ``axil_phase`` is held high, so ``axil_clk``
+       has an edge at every ``clk`` edge, while the constraints time its paths
+       at 1,886 ps. The new path from the AXI4-Lite reset to ENABLE and
+       INTERLEAVE shares this with the existing reset paths of that domain.
+     - minor
+     - None. The registers load constant reset values for the whole reset,
+       which lasts at least two ``axil_clk`` edges at power-up, so a late
+       first edge is repeated by the next.
+     - reasoning, no run
+     - open
