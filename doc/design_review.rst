@@ -377,8 +377,9 @@ and the commit it ran on, and planned means that it has not been made yet.
        at 1,886 ps. The new path from the AXI4-Lite reset to ENABLE and
        INTERLEAVE shares this with the existing reset paths of that domain.
      - minor
-     - None. The registers load constant reset values for the whole reset,
-       which lasts at least two ``axil_clk`` edges at power-up, so a late
-       first edge is repeated by the next.
-     - reasoning, no run
+     - None in the constraints. The path from ``core_reset_reg`` to
+       ``config_interleave[3]_reg`` took 469 ps after Run 28's global route,
+       inside one core period of 943 ps. No check holds these paths to one
+       core period.
+     - Run 28, global route timing report
      - open
