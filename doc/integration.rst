@@ -348,9 +348,11 @@ table.
 10 Known Limits and Listed Misses
 =================================
 
-The following limits apply to both revisions, with figures from Run 25
-(record "Run 25: make signoff from an empty build folder again") unless
-another run is named. Nothing stands in the sign-off's pending list.
+The following limits apply to both revisions. Figures of the layout come
+from Run 25 (record "Run 25: make signoff from an empty build folder
+again"), the layout of release 1.0, unless another run is named. The
+sign-off's pending list holds the locked die-area goal of each revision,
+which was set for media queues of depth 12 (Specification, section 5.1).
 
 .. list-table:: Table 6. Known limits and listed misses
    :header-rows: 1
@@ -389,18 +391,34 @@ another run is named. Nothing stands in the sign-off's pending list.
        20,659 nets whose wires changed, so B0's parasitics differ from A0's
        across the block, and each revision has its own views.
    * - Throughput corner cases
-     - Two unit bench cases of the payload buffer's drain miss and stay
-       listed (``make unit``): writes alternating between two media ports
-       in 16 KB granules behind a depth-4 media queue reach 0.897 of line
-       rate, and a stage T that issues every piece of a request at once,
-       with 64 B writes, falls behind ingress too. The shipped block has
-       depth-12 media queues and a stage T that issues one piece a cycle,
-       whose cases pass.
+     - One unit bench case of the payload buffer's drain misses and stays
+       listed (``make unit``, bounds 0.709 to 0.719): a stage T that issues
+       every piece of a request at once, with 64 B writes, reaches 0.714 of
+       line rate. The shipped stage T hands each piece to its port's drain
+       slot on its own, and every stream of the workload run reads at least
+       271.1 Gb/s at media queue depths 4, 8 and 12 (``make bench-depth``,
+       seeds 1 to 4).
+   * - Drain wait
+     - The drain serves nearly empty queues first, then ports with waiting
+       commands. A piece on one port has no fixed bound on its wait while
+       the other ports' queues stay nearly empty, since the drain's reads
+       are shared by all ports (Design Review, row 19).
+   * - Indirect reads
+     - A second INDIRECT_COMMAND written while the first read is still busy
+       can let INDIRECT_BUSY fall for one ``clk`` cycle before the second
+       entry is held (Design Review, row 23). Software writes
+       INDIRECT_COMMAND only while INDIRECT_BUSY is low.
+   * - Reset paths of ``axil_clk``
+     - During a reset of both domains ``axil_clk`` runs at the core rate,
+       while its paths are timed at 1,886 ps. No check holds the reset paths
+       of that domain to one core period (Design Review, row 24).
    * - Mutants
-     - One RTL mutant, a write-pointer bit of stage T
-       (``request_splitter.sv`` line 437), survives the bench. Its proof of
-       equivalence with the unmutated design runs in CI, so no test can
-       catch it.
+     - One RTL mutant survives the bench: the last bit of the stage T
+       command beat of media port 1 held at 1. Stage T sends only reads,
+       whose last bit is 1, so the mutant changes ``media1_data`` only while
+       ``media1_valid`` is low after a core reset, where the data is
+       undefined (Interface, section 1). ``make mutant-proof`` proves it
+       equivalent at the ports in every cycle with ``media1_valid`` high.
    * - Flow run time
      - ``make signoff`` from an empty build folder took 5 hours 45 minutes
        on this machine, against a target of five hours, because the flow
