@@ -1,0 +1,82 @@
+.. ============================================================================
+.. 27_drain_and_outline.rst : drain slots, depth 8, the outline at 54%
+.. ============================================================================
+
+=====================================================
+Runs 27 to 30: drain slots, depth 8 and a new outline
+=====================================================
+
+This round changes the RTL of release 1.0 (drain slots in place of the port
+lock, media queues of depth 8, the reset of the configuration by both
+domains) and derives the outline again. Run 27 tried the outline to global
+routing, Runs 28 and 29 were stopped, and Run 30 builds and signs off both
+revisions. Timing figures rest on the typical-only SRAM views and are
+estimates.
+
+1 Throughput before and after
+=============================
+
+The workload run now measures 32 streams and judges each on its own
+(Specification, section 7.1). ``scripts/bench_at_depth.sh`` built it at each
+depth and ran seeds 1 to 4. The lowest stream, in Gb/s:
+
+.. code-block:: text
+
+   RTL                                    depth 4   depth 8   depth 12
+   release 1.0 (dae1e8b)                  185.1     185.1     185.1
+   drain slots, oldest first (da792b7)    258.1     256.5     271.5 (seed 1 only)
+   nearly empty queues first (eb52fc3)    271.1     271.1     271.1
+
+On release 1.0's RTL the atomics alternating between ports 1 and 3 were the
+lowest stream, and 4-line writes followed by an atomic on one of their ports
+read 208.8. With the slots read oldest first, a trace of 4-line writes
+alternating between ports 0 and 1 in 16 KB granules at depth 8 showed the
+drain reading one port's piece every cycle while the other port's queue ran
+dry (``media0_valid`` low for two cycles in every 20). Serving queues that
+hold at most two beats first gave every stream at least 271.1 Gb/s.
+
+2 Run 27: the outline at depth 8 to global routing
+==================================================
+
+At depth 8 the floorplan of release 1.0 (228.096 x 142.560 um) started at
+50.7%. The outline at 54% has a core 133.92 um high, which leaves 7.92 um
+between the payload and cache macros of a column. Run 27 is ``make
+global-route NUM_THREADS=8`` at commit 4333723 (the drain slots with the
+oldest-first order, depth 8) with the floorplan's minimum gap set to 7.5 um
+and the core height rounded to the nearest step, the rule that commit
+cfe71e6 then made. It read no overflow on any layer:
+
+.. code-block:: text
+
+   outline: die 221.184 x 138.240 um, core 216.864 x 133.920 um, cells 6859.4 um2, macros 8988.7 um2, utilization 54.6%
+   Total          3243907        808224           24.92%             0 /  0 /  0
+   setup_wns       -4.9 ps  tns -4.9 ps  endpoints 1  (session: slow)
+
+That start of 54.6% lay above the window, so commit dce9185 widens the die
+in 0.432 um steps while the start is above 54.5%. At the final RTL the die is
+221.616 x 138.240 um.
+
+3 Runs 28 and 29: stopped
+=========================
+
+Run 28 was ``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`` from an
+empty build folder at commit eb52fc3. Its floorplan started at 54.52%,
+printed as 54.5%, so it was stopped and restarted in the same folder at
+commit dce9185, which started at 54.4%. After the global route's repair it
+read setup -78.7 ps (TNS -628.9 ps, no overflow), from
+``payload_write_bank_reg`` through the drain's bank check, three class
+filters in series, the age compare, the read line select and an 8-bit
+increment to ``u_payload_buffer.slot_line[2]_reg``, 37 cells deep.
+
+Run 29 was started at commit a76ebfa from an empty folder and stopped during
+synthesis, because commit a9fa31f changed the drain's choice into one
+comparison of each slot's three-bit rank with every other slot's and gave
+each slot its own line increment. The choice is the same in every state:
+``make bench``, ``make unit`` and the depth runs read the same figures.
+
+4 Run 30
+========
+
+Run 30 is ``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`` from an empty
+build folder at commit a9fa31f, started at 18:58. Its figures are added here
+when it ends.
