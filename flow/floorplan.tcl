@@ -51,15 +51,15 @@ set core_height [expr {max($die_target - 2 * $margin, $payload_depth + $routing_
 set core_height [expr {max(round($core_height / $row_group), ceil(($payload_depth + $routing_gap + $tag_depth) / $row_group - 1e-6)) * $row_group}]
 
 set die_height [expr {$core_height + 2 * $margin}]
-set die_width  [snap [expr {$aspect * $die_height}] 0.432]
 
-# The height moves in steps of 2.16 um, so the die widens in steps of
-# 0.432 um while the start lies above the window's upper edge of 0.5 point
-# over the target.
-set upper_edge [expr {$utilization + 0.005}]
-while {($cell_area + $macro_area) / (($die_width - 2 * $margin) * $core_height) > $upper_edge} {
-  set die_width [expr {$die_width + 0.432}]
-}
+# The height moves in steps of 2.16 um, so the width takes up the rest: the
+# die width on the 0.432 um grid that starts nearest the target, kept within
+# 1.58 to 1.62 times the height.
+set width_grid 0.432
+set die_width  [snap [expr {($cell_area + $macro_area) / $utilization / $core_height + 2 * $margin}] $width_grid]
+set narrowest  [expr {ceil(1.58 * $die_height / $width_grid - 1e-6) * $width_grid}]
+set widest     [expr {floor(1.62 * $die_height / $width_grid + 1e-6) * $width_grid}]
+set die_width  [expr {min(max($die_width, $narrowest), $widest)}]
 set core_width [expr {$die_width - 2 * $margin}]
 
 set core_west  $margin
