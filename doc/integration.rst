@@ -246,7 +246,7 @@ strap of its own net within the pad's width. The sites and the straps that they
 land on are given in the Specification, Table 11. Each copy of the block has 12
 sites of each net.
 
-The chip places each copy so that a VDD site falls at (7.76 um, 9.12 um) from
+The chip places each copy so that a VDD site falls at (7.76 um, 10.20 um) from
 the copy's south-west corner. The pattern repeats every 80 um, so copies are
 offset from each other by multiples of 40 um in x and in y whose sum is a
 multiple of 80 um. Copies 240 um apart along a row and 160 um apart along a
@@ -280,7 +280,7 @@ B0 is made from the A0 final database by ``make b0``, which runs the scripts
 in ``eco/`` and the route repair's scripts of ``flow/``:
 
 #. The miss and fill bus is placed on the east half of the south edge, from
-   x 164.4 to 218.0 um on M5, in its A0 order from west to east, and the
+   x 164.4 to 218.9 um on M5, in its A0 order from west to east, and the
    bus's port buffers and tie cells are moved to their pins.
 #. The clock network is held, and the moved nets get buffers, then setup and
    hold repair against the B0 budgets (``constraints/b0``) with a margin of

@@ -18,7 +18,7 @@ controllers. Requests that cannot be executed return to the requester as NACKs
 on the completion port. Configuration and counters sit behind an AXI4-Lite
 slave.
 
-The block is implemented flat in ASAP7 as about 43,000 cells after
+The block is implemented flat in ASAP7 as about 44,000 cells after
 synthesis and 10 SRAM macros. It runs at 1.06 GHz (943 ps) at the SS corner
 (0.63 V, 100 C).
 
@@ -482,23 +482,22 @@ their ports in either order.
 5.1 Outline
 -----------
 
-The outline is a rectangle with a width to height ratio of 1.6, long east to
-west, with a core margin of 2.16 um on each side. Its core is sized for a
-starting utilization of 54% (53.5 to 54.5%), counted as cells and macros over
-the core area. The core height is a multiple of 2.16 um, which is both eight
-rows and 45 M4 tracks, so that a macro flush with either core edge keeps its
-pins on track.
+The outline is a rectangle of about 1.6:1, long east to west, with a core
+margin of 2.16 um on each side. Its core is sized for a starting utilization of
+54% (53.5 to 54.5%), counted as cells and macros over the core area. The core
+height is a multiple of 2.16 um, which is both eight rows and 45 M4 tracks, so
+that a macro flush with either core edge keeps its pins on track. The width
+takes up the steps of the height, within 1.58 to 1.62 times the die height.
 
-At a media queue depth of 8 the design brings 6,703 um2 of cells to the
-floorplan, and the macros of Table 7 take 8,989 um2 (floorplan stage at commit
-2f6103c), so the core needs 15,692 / 0.54 = 29,059 um2. At 1.6:1 that is a
-core height of 134.0 um. The floorplan takes the nearest step, 133.92 um
-(62 steps), and builds a die of 221.184 x 138.240 um, or 30,577 um2, whose core
-of 216.864 x 133.920 um starts at 54.0%. This core takes 136 um2 more cells,
-about 870 of the mean size, before it passes 54.5%, which leaves room for small
-changes of the logic. The steps above (136.08 um, 52.3%) and below (131.76 um,
-55.8%) both miss the range. The die area must therefore lie between 30,320 and
-30,870 um2, the areas at 1.6:1 for 54.5% and 53.5% of 15,692 um2.
+At a media queue depth of 8 the design brings 6,986 um2 of cells to the
+floorplan, and the macros of Table 7 take 8,989 um2 (floorplan stage of Run 30
+at commit a9fa31f), so the core needs 15,974 / 0.54 = 29,582 um2. At 1.6:1 that
+is a core height of 135.2 um. The floorplan takes the nearest step, 136.08 um
+(63 steps), and the die width on the 0.432 um grid that starts nearest 54%
+within the range of ratios, 222.048 um at 1.582:1. The die is 222.048 x
+140.400 um, or 31,176 um2, and its core of 217.728 x 136.080 um starts at
+53.9%. At 1.6:1 the starts of 54.5% and 53.5% give die areas of 30,851 and
+31,413 um2, which bound the die area of this design.
 
 The floorplan raises the core above the nearest step only where the routing gap
 of section 5.2 would fall below 7.5 um, which does not happen at this size.
@@ -522,13 +521,13 @@ section are given as x from the west edge of the core, in um.
 The eight large macros form one band across the middle of the core, from x 66
 to x 161. Each of its four columns holds a payload macro at the south edge and a
 cache macro at the north edge, so a column spans the full height of the core.
-The 7.92 um between the two macros of a column carries a placement blockage
+The 10.08 um between the two macros of a column carries a placement blockage
 and is left to routing. This gap is what remains of the core height of section
 5.1 after the payload and cache macros (84 + 42 um), and the floorplan keeps
-it at 7.5 um or more. In a trial of this outline through global routing, on
-the netlist of commit 2f6103c, the gaps were routed without overflow, with M4
-in the gaps at 62% of its derated capacity and 841 of their 1,638 gcells above
-80%. Only that 7.92 um gap has been routed, and only globally.
+it at 7.5 um or more. In a trial through global routing, on the netlist of
+commit 2f6103c, gaps of 7.92 um were routed without overflow, with M4 in the
+gaps at 62% of its derated capacity and 841 of their 1,638 gcells above 80%
+(Run 27 at commit 4333723 also read no overflow).
 
 Every pin of an ASAP7 fakeram lies on its west edge in M4. A macro is therefore
 mirrored about its vertical axis when its logic lies to the east, and it is
@@ -564,7 +563,7 @@ of the data flow.
    miss and fill registers     beside the band, at       within 250 um of both their A0 pins (north edge)
                                mid-height                and their B0 pins (south edge)
    splitter, stage T, drain    x 161 to 190              between the band and the media queues
-   media queues                x 190 to 217              beside their pins, port 0 to the north
+   media queues                x 190 to 218              beside their pins, port 0 to the north
    ==========================  ========================  ===============================================
 
 5.4 Pins
@@ -813,8 +812,7 @@ and VSS alternate along every row and every column. Each bump has a 16 um pad,
 joined through V9 to every M9 strap of its own net that lies within the pad's
 width: two at the westmost column and three at the others. The westmost column
 stands between the first VSS and VDD straps, and the four rows are centred on
-the block. The pads of the south and north rows overhang the ends of their
-straps by 1.0 um, over the core margin. Each net therefore has 12 sites, which
+the block. Each net therefore has 12 sites, which
 are given in the following table in um from the block's south-west corner. The
 strap positions are those of the straps' centre lines.
 
@@ -823,16 +821,16 @@ strap positions are those of the straps' centre lines.
    ============  ======================  ======================  ==============  ==============
    Pad column x  VDD straps x            VSS straps x            VDD pads at y   VSS pads at y
    ============  ======================  ======================  ==============  ==============
-   7.76          9.01, 14.01             6.51, 11.51             9.12, 89.12     49.12, 129.12
-   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     49.12, 129.12   9.12, 89.12
-   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     9.12, 89.12     49.12, 129.12
-   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  49.12, 129.12   9.12, 89.12
-   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  9.12, 89.12     49.12, 129.12
-   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  49.12, 129.12   9.12, 89.12
+   7.76          9.01, 14.01             6.51, 11.51             10.20, 90.20    50.20, 130.20
+   47.76         44.01, 49.01, 54.01     41.51, 46.51, 51.51     50.20, 130.20   10.20, 90.20
+   87.76         84.01, 89.01, 94.01     81.51, 86.51, 91.51     10.20, 90.20    50.20, 130.20
+   127.76        124.01, 129.01, 134.01  121.51, 126.51, 131.51  50.20, 130.20   10.20, 90.20
+   167.76        164.01, 169.01, 174.01  161.51, 166.51, 171.51  10.20, 90.20    50.20, 130.20
+   207.76        204.01, 209.01, 214.01  201.51, 206.51, 211.51  50.20, 130.20   10.20, 90.20
    ============  ======================  ======================  ==============  ==============
 
 No point inside the array is more than 40 um from a bump of either rail. The
-block's corners lie farther out, up to 51 um from the nearest VDD bump at the
+block's corners lie farther out, up to 52 um from the nearest VDD bump at the
 south-east corner and from the nearest VSS bump at the north-east corner.
 
 M9 is thin (about 0.4 ohm a square), so the width of a pad matters. The

@@ -52,9 +52,9 @@ cfe71e6 then made. It read no overflow on any layer:
    Total          3243907        808224           24.92%             0 /  0 /  0
    setup_wns       -4.9 ps  tns -4.9 ps  endpoints 1  (session: slow)
 
-That start of 54.6% lay above the window, so commit dce9185 widens the die
-in 0.432 um steps while the start is above 54.5%. At the final RTL the die is
-221.616 x 138.240 um.
+That start of 54.6% lay above the window, so commit dce9185 widened the die in
+0.432 um steps while the start was above 54.5%, and commit c1603f1 takes the
+width that starts nearest 54% within 1.58 to 1.62 times the height.
 
 3 Runs 28 and 29: stopped
 =========================
@@ -77,6 +77,24 @@ each slot its own line increment. The choice is the same in every state:
 4 Run 30
 ========
 
-Run 30 is ``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`` from an empty
-build folder at commit a9fa31f, started at 18:58. Its figures are added here
-when it ends.
+Run 30 is ``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record``, started
+from an empty build folder at commit a9fa31f at 18:58. Its synthesis read
+44,419 cells and its floorplan 6,985.5 um2 of cells, 140 um2 more than at
+commit eb52fc3, so the core height nearest 1.6:1 became 136.08 um and the
+start at 1.6:1 fell to 53.3%:
+
+.. code-block:: text
+
+   outline: die 224.640 x 140.400 um, core 220.320 x 136.080 um, cells 6985.5 um2, macros 8988.7 um2, utilization 53.3%
+
+It was stopped and started again in the same folder at commit c1603f1 at
+19:01, which kept its synthesis and scan stages:
+
+.. code-block:: text
+
+   outline: die 222.048 x 140.400 um, core 217.728 x 136.080 um, cells 6985.5 um2, macros 8988.7 um2, utilization 53.9%
+
+The bump sites and both pin order tables were written again for this outline
+from the floorplan stage's databases (``scripts/bump_sources.tcl``, ``make
+pin-order-table``, and for B0 the bus moved by ``eco/b0_common.tcl``). Its
+figures are added here when it ends.

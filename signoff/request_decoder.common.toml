@@ -110,373 +110,373 @@ reason = "no register of the map holds a writable bit there, and an unmapped bit
 #
 # Bump array 40 um square, VDD and VSS alternating, 16 um pads.
 # Sites (net, x, y in um, straps under the pad):
-#   VDD    7.760    9.120  2
-#   VSS    7.760   49.120  2
-#   VDD    7.760   89.120  2
-#   VSS    7.760  129.120  2
-#   VSS   47.760    9.120  3
-#   VDD   47.760   49.120  3
-#   VSS   47.760   89.120  3
-#   VDD   47.760  129.120  3
-#   VDD   87.760    9.120  3
-#   VSS   87.760   49.120  3
-#   VDD   87.760   89.120  3
-#   VSS   87.760  129.120  3
-#   VSS  127.760    9.120  3
-#   VDD  127.760   49.120  3
-#   VSS  127.760   89.120  3
-#   VDD  127.760  129.120  3
-#   VDD  167.760    9.120  3
-#   VSS  167.760   49.120  3
-#   VDD  167.760   89.120  3
-#   VSS  167.760  129.120  3
-#   VSS  207.760    9.120  3
-#   VDD  207.760   49.120  3
-#   VSS  207.760   89.120  3
-#   VDD  207.760  129.120  3
+#   VDD    7.760   10.200  2
+#   VSS    7.760   50.200  2
+#   VDD    7.760   90.200  2
+#   VSS    7.760  130.200  2
+#   VSS   47.760   10.200  3
+#   VDD   47.760   50.200  3
+#   VSS   47.760   90.200  3
+#   VDD   47.760  130.200  3
+#   VDD   87.760   10.200  3
+#   VSS   87.760   50.200  3
+#   VDD   87.760   90.200  3
+#   VSS   87.760  130.200  3
+#   VSS  127.760   10.200  3
+#   VDD  127.760   50.200  3
+#   VSS  127.760   90.200  3
+#   VDD  127.760  130.200  3
+#   VDD  167.760   10.200  3
+#   VSS  167.760   50.200  3
+#   VDD  167.760   90.200  3
+#   VSS  167.760  130.200  3
+#   VSS  207.760   10.200  3
+#   VDD  207.760   50.200  3
+#   VSS  207.760   90.200  3
+#   VDD  207.760  130.200  3
 
 [power]
 sources.VDD = [
-  ["M9",   14.010,    2.720],
-  ["M9",   14.010,    5.920],
-  ["M9",   14.010,    9.120],
-  ["M9",   14.010,   12.320],
-  ["M9",   14.010,   15.520],
-  ["M9",    9.010,    2.720],
-  ["M9",    9.010,    5.920],
-  ["M9",    9.010,    9.120],
-  ["M9",    9.010,   12.320],
-  ["M9",    9.010,   15.520],
-  ["M9",   14.010,   82.720],
-  ["M9",   14.010,   85.920],
-  ["M9",   14.010,   89.120],
-  ["M9",   14.010,   92.320],
-  ["M9",   14.010,   95.520],
-  ["M9",    9.010,   82.720],
-  ["M9",    9.010,   85.920],
-  ["M9",    9.010,   89.120],
-  ["M9",    9.010,   92.320],
-  ["M9",    9.010,   95.520],
-  ["M9",   54.010,   42.720],
-  ["M9",   54.010,   45.920],
-  ["M9",   54.010,   49.120],
-  ["M9",   54.010,   52.320],
-  ["M9",   54.010,   55.520],
-  ["M9",   49.010,   42.720],
-  ["M9",   49.010,   45.920],
-  ["M9",   49.010,   49.120],
-  ["M9",   49.010,   52.320],
-  ["M9",   49.010,   55.520],
-  ["M9",   44.010,   42.720],
-  ["M9",   44.010,   45.920],
-  ["M9",   44.010,   49.120],
-  ["M9",   44.010,   52.320],
-  ["M9",   44.010,   55.520],
-  ["M9",   54.010,  122.720],
-  ["M9",   54.010,  125.920],
-  ["M9",   54.010,  129.120],
-  ["M9",   54.010,  132.320],
-  ["M9",   54.010,  135.520],
-  ["M9",   49.010,  122.720],
-  ["M9",   49.010,  125.920],
-  ["M9",   49.010,  129.120],
-  ["M9",   49.010,  132.320],
-  ["M9",   49.010,  135.520],
-  ["M9",   44.010,  122.720],
-  ["M9",   44.010,  125.920],
-  ["M9",   44.010,  129.120],
-  ["M9",   44.010,  132.320],
-  ["M9",   44.010,  135.520],
-  ["M9",   94.010,    2.720],
-  ["M9",   94.010,    5.920],
-  ["M9",   94.010,    9.120],
-  ["M9",   94.010,   12.320],
-  ["M9",   94.010,   15.520],
-  ["M9",   89.010,    2.720],
-  ["M9",   89.010,    5.920],
-  ["M9",   89.010,    9.120],
-  ["M9",   89.010,   12.320],
-  ["M9",   89.010,   15.520],
-  ["M9",   84.010,    2.720],
-  ["M9",   84.010,    5.920],
-  ["M9",   84.010,    9.120],
-  ["M9",   84.010,   12.320],
-  ["M9",   84.010,   15.520],
-  ["M9",   94.010,   82.720],
-  ["M9",   94.010,   85.920],
-  ["M9",   94.010,   89.120],
-  ["M9",   94.010,   92.320],
-  ["M9",   94.010,   95.520],
-  ["M9",   89.010,   82.720],
-  ["M9",   89.010,   85.920],
-  ["M9",   89.010,   89.120],
-  ["M9",   89.010,   92.320],
-  ["M9",   89.010,   95.520],
-  ["M9",   84.010,   82.720],
-  ["M9",   84.010,   85.920],
-  ["M9",   84.010,   89.120],
-  ["M9",   84.010,   92.320],
-  ["M9",   84.010,   95.520],
-  ["M9",  134.010,   42.720],
-  ["M9",  134.010,   45.920],
-  ["M9",  134.010,   49.120],
-  ["M9",  134.010,   52.320],
-  ["M9",  134.010,   55.520],
-  ["M9",  129.010,   42.720],
-  ["M9",  129.010,   45.920],
-  ["M9",  129.010,   49.120],
-  ["M9",  129.010,   52.320],
-  ["M9",  129.010,   55.520],
-  ["M9",  124.010,   42.720],
-  ["M9",  124.010,   45.920],
-  ["M9",  124.010,   49.120],
-  ["M9",  124.010,   52.320],
-  ["M9",  124.010,   55.520],
-  ["M9",  134.010,  122.720],
-  ["M9",  134.010,  125.920],
-  ["M9",  134.010,  129.120],
-  ["M9",  134.010,  132.320],
-  ["M9",  134.010,  135.520],
-  ["M9",  129.010,  122.720],
-  ["M9",  129.010,  125.920],
-  ["M9",  129.010,  129.120],
-  ["M9",  129.010,  132.320],
-  ["M9",  129.010,  135.520],
-  ["M9",  124.010,  122.720],
-  ["M9",  124.010,  125.920],
-  ["M9",  124.010,  129.120],
-  ["M9",  124.010,  132.320],
-  ["M9",  124.010,  135.520],
-  ["M9",  174.010,    2.720],
-  ["M9",  174.010,    5.920],
-  ["M9",  174.010,    9.120],
-  ["M9",  174.010,   12.320],
-  ["M9",  174.010,   15.520],
-  ["M9",  169.010,    2.720],
-  ["M9",  169.010,    5.920],
-  ["M9",  169.010,    9.120],
-  ["M9",  169.010,   12.320],
-  ["M9",  169.010,   15.520],
-  ["M9",  164.010,    2.720],
-  ["M9",  164.010,    5.920],
-  ["M9",  164.010,    9.120],
-  ["M9",  164.010,   12.320],
-  ["M9",  164.010,   15.520],
-  ["M9",  174.010,   82.720],
-  ["M9",  174.010,   85.920],
-  ["M9",  174.010,   89.120],
-  ["M9",  174.010,   92.320],
-  ["M9",  174.010,   95.520],
-  ["M9",  169.010,   82.720],
-  ["M9",  169.010,   85.920],
-  ["M9",  169.010,   89.120],
-  ["M9",  169.010,   92.320],
-  ["M9",  169.010,   95.520],
-  ["M9",  164.010,   82.720],
-  ["M9",  164.010,   85.920],
-  ["M9",  164.010,   89.120],
-  ["M9",  164.010,   92.320],
-  ["M9",  164.010,   95.520],
-  ["M9",  214.010,   42.720],
-  ["M9",  214.010,   45.920],
-  ["M9",  214.010,   49.120],
-  ["M9",  214.010,   52.320],
-  ["M9",  214.010,   55.520],
-  ["M9",  209.010,   42.720],
-  ["M9",  209.010,   45.920],
-  ["M9",  209.010,   49.120],
-  ["M9",  209.010,   52.320],
-  ["M9",  209.010,   55.520],
-  ["M9",  204.010,   42.720],
-  ["M9",  204.010,   45.920],
-  ["M9",  204.010,   49.120],
-  ["M9",  204.010,   52.320],
-  ["M9",  204.010,   55.520],
-  ["M9",  214.010,  122.720],
-  ["M9",  214.010,  125.920],
-  ["M9",  214.010,  129.120],
-  ["M9",  214.010,  132.320],
-  ["M9",  214.010,  135.520],
-  ["M9",  209.010,  122.720],
-  ["M9",  209.010,  125.920],
-  ["M9",  209.010,  129.120],
-  ["M9",  209.010,  132.320],
-  ["M9",  209.010,  135.520],
-  ["M9",  204.010,  122.720],
-  ["M9",  204.010,  125.920],
-  ["M9",  204.010,  129.120],
-  ["M9",  204.010,  132.320],
-  ["M9",  204.010,  135.520],
+  ["M9",   14.010,    3.800],
+  ["M9",   14.010,    7.000],
+  ["M9",   14.010,   10.200],
+  ["M9",   14.010,   13.400],
+  ["M9",   14.010,   16.600],
+  ["M9",    9.010,    3.800],
+  ["M9",    9.010,    7.000],
+  ["M9",    9.010,   10.200],
+  ["M9",    9.010,   13.400],
+  ["M9",    9.010,   16.600],
+  ["M9",   14.010,   83.800],
+  ["M9",   14.010,   87.000],
+  ["M9",   14.010,   90.200],
+  ["M9",   14.010,   93.400],
+  ["M9",   14.010,   96.600],
+  ["M9",    9.010,   83.800],
+  ["M9",    9.010,   87.000],
+  ["M9",    9.010,   90.200],
+  ["M9",    9.010,   93.400],
+  ["M9",    9.010,   96.600],
+  ["M9",   54.010,   43.800],
+  ["M9",   54.010,   47.000],
+  ["M9",   54.010,   50.200],
+  ["M9",   54.010,   53.400],
+  ["M9",   54.010,   56.600],
+  ["M9",   49.010,   43.800],
+  ["M9",   49.010,   47.000],
+  ["M9",   49.010,   50.200],
+  ["M9",   49.010,   53.400],
+  ["M9",   49.010,   56.600],
+  ["M9",   44.010,   43.800],
+  ["M9",   44.010,   47.000],
+  ["M9",   44.010,   50.200],
+  ["M9",   44.010,   53.400],
+  ["M9",   44.010,   56.600],
+  ["M9",   54.010,  123.800],
+  ["M9",   54.010,  127.000],
+  ["M9",   54.010,  130.200],
+  ["M9",   54.010,  133.400],
+  ["M9",   54.010,  136.600],
+  ["M9",   49.010,  123.800],
+  ["M9",   49.010,  127.000],
+  ["M9",   49.010,  130.200],
+  ["M9",   49.010,  133.400],
+  ["M9",   49.010,  136.600],
+  ["M9",   44.010,  123.800],
+  ["M9",   44.010,  127.000],
+  ["M9",   44.010,  130.200],
+  ["M9",   44.010,  133.400],
+  ["M9",   44.010,  136.600],
+  ["M9",   94.010,    3.800],
+  ["M9",   94.010,    7.000],
+  ["M9",   94.010,   10.200],
+  ["M9",   94.010,   13.400],
+  ["M9",   94.010,   16.600],
+  ["M9",   89.010,    3.800],
+  ["M9",   89.010,    7.000],
+  ["M9",   89.010,   10.200],
+  ["M9",   89.010,   13.400],
+  ["M9",   89.010,   16.600],
+  ["M9",   84.010,    3.800],
+  ["M9",   84.010,    7.000],
+  ["M9",   84.010,   10.200],
+  ["M9",   84.010,   13.400],
+  ["M9",   84.010,   16.600],
+  ["M9",   94.010,   83.800],
+  ["M9",   94.010,   87.000],
+  ["M9",   94.010,   90.200],
+  ["M9",   94.010,   93.400],
+  ["M9",   94.010,   96.600],
+  ["M9",   89.010,   83.800],
+  ["M9",   89.010,   87.000],
+  ["M9",   89.010,   90.200],
+  ["M9",   89.010,   93.400],
+  ["M9",   89.010,   96.600],
+  ["M9",   84.010,   83.800],
+  ["M9",   84.010,   87.000],
+  ["M9",   84.010,   90.200],
+  ["M9",   84.010,   93.400],
+  ["M9",   84.010,   96.600],
+  ["M9",  134.010,   43.800],
+  ["M9",  134.010,   47.000],
+  ["M9",  134.010,   50.200],
+  ["M9",  134.010,   53.400],
+  ["M9",  134.010,   56.600],
+  ["M9",  129.010,   43.800],
+  ["M9",  129.010,   47.000],
+  ["M9",  129.010,   50.200],
+  ["M9",  129.010,   53.400],
+  ["M9",  129.010,   56.600],
+  ["M9",  124.010,   43.800],
+  ["M9",  124.010,   47.000],
+  ["M9",  124.010,   50.200],
+  ["M9",  124.010,   53.400],
+  ["M9",  124.010,   56.600],
+  ["M9",  134.010,  123.800],
+  ["M9",  134.010,  127.000],
+  ["M9",  134.010,  130.200],
+  ["M9",  134.010,  133.400],
+  ["M9",  134.010,  136.600],
+  ["M9",  129.010,  123.800],
+  ["M9",  129.010,  127.000],
+  ["M9",  129.010,  130.200],
+  ["M9",  129.010,  133.400],
+  ["M9",  129.010,  136.600],
+  ["M9",  124.010,  123.800],
+  ["M9",  124.010,  127.000],
+  ["M9",  124.010,  130.200],
+  ["M9",  124.010,  133.400],
+  ["M9",  124.010,  136.600],
+  ["M9",  174.010,    3.800],
+  ["M9",  174.010,    7.000],
+  ["M9",  174.010,   10.200],
+  ["M9",  174.010,   13.400],
+  ["M9",  174.010,   16.600],
+  ["M9",  169.010,    3.800],
+  ["M9",  169.010,    7.000],
+  ["M9",  169.010,   10.200],
+  ["M9",  169.010,   13.400],
+  ["M9",  169.010,   16.600],
+  ["M9",  164.010,    3.800],
+  ["M9",  164.010,    7.000],
+  ["M9",  164.010,   10.200],
+  ["M9",  164.010,   13.400],
+  ["M9",  164.010,   16.600],
+  ["M9",  174.010,   83.800],
+  ["M9",  174.010,   87.000],
+  ["M9",  174.010,   90.200],
+  ["M9",  174.010,   93.400],
+  ["M9",  174.010,   96.600],
+  ["M9",  169.010,   83.800],
+  ["M9",  169.010,   87.000],
+  ["M9",  169.010,   90.200],
+  ["M9",  169.010,   93.400],
+  ["M9",  169.010,   96.600],
+  ["M9",  164.010,   83.800],
+  ["M9",  164.010,   87.000],
+  ["M9",  164.010,   90.200],
+  ["M9",  164.010,   93.400],
+  ["M9",  164.010,   96.600],
+  ["M9",  214.010,   43.800],
+  ["M9",  214.010,   47.000],
+  ["M9",  214.010,   50.200],
+  ["M9",  214.010,   53.400],
+  ["M9",  214.010,   56.600],
+  ["M9",  209.010,   43.800],
+  ["M9",  209.010,   47.000],
+  ["M9",  209.010,   50.200],
+  ["M9",  209.010,   53.400],
+  ["M9",  209.010,   56.600],
+  ["M9",  204.010,   43.800],
+  ["M9",  204.010,   47.000],
+  ["M9",  204.010,   50.200],
+  ["M9",  204.010,   53.400],
+  ["M9",  204.010,   56.600],
+  ["M9",  214.010,  123.800],
+  ["M9",  214.010,  127.000],
+  ["M9",  214.010,  130.200],
+  ["M9",  214.010,  133.400],
+  ["M9",  214.010,  136.600],
+  ["M9",  209.010,  123.800],
+  ["M9",  209.010,  127.000],
+  ["M9",  209.010,  130.200],
+  ["M9",  209.010,  133.400],
+  ["M9",  209.010,  136.600],
+  ["M9",  204.010,  123.800],
+  ["M9",  204.010,  127.000],
+  ["M9",  204.010,  130.200],
+  ["M9",  204.010,  133.400],
+  ["M9",  204.010,  136.600],
 ]
 sources.VSS = [
-  ["M9",   11.510,   42.720],
-  ["M9",   11.510,   45.920],
-  ["M9",   11.510,   49.120],
-  ["M9",   11.510,   52.320],
-  ["M9",   11.510,   55.520],
-  ["M9",    6.510,   42.720],
-  ["M9",    6.510,   45.920],
-  ["M9",    6.510,   49.120],
-  ["M9",    6.510,   52.320],
-  ["M9",    6.510,   55.520],
-  ["M9",   11.510,  122.720],
-  ["M9",   11.510,  125.920],
-  ["M9",   11.510,  129.120],
-  ["M9",   11.510,  132.320],
-  ["M9",   11.510,  135.520],
-  ["M9",    6.510,  122.720],
-  ["M9",    6.510,  125.920],
-  ["M9",    6.510,  129.120],
-  ["M9",    6.510,  132.320],
-  ["M9",    6.510,  135.520],
-  ["M9",   51.510,    2.720],
-  ["M9",   51.510,    5.920],
-  ["M9",   51.510,    9.120],
-  ["M9",   51.510,   12.320],
-  ["M9",   51.510,   15.520],
-  ["M9",   46.510,    2.720],
-  ["M9",   46.510,    5.920],
-  ["M9",   46.510,    9.120],
-  ["M9",   46.510,   12.320],
-  ["M9",   46.510,   15.520],
-  ["M9",   41.510,    2.720],
-  ["M9",   41.510,    5.920],
-  ["M9",   41.510,    9.120],
-  ["M9",   41.510,   12.320],
-  ["M9",   41.510,   15.520],
-  ["M9",   51.510,   82.720],
-  ["M9",   51.510,   85.920],
-  ["M9",   51.510,   89.120],
-  ["M9",   51.510,   92.320],
-  ["M9",   51.510,   95.520],
-  ["M9",   46.510,   82.720],
-  ["M9",   46.510,   85.920],
-  ["M9",   46.510,   89.120],
-  ["M9",   46.510,   92.320],
-  ["M9",   46.510,   95.520],
-  ["M9",   41.510,   82.720],
-  ["M9",   41.510,   85.920],
-  ["M9",   41.510,   89.120],
-  ["M9",   41.510,   92.320],
-  ["M9",   41.510,   95.520],
-  ["M9",   91.510,   42.720],
-  ["M9",   91.510,   45.920],
-  ["M9",   91.510,   49.120],
-  ["M9",   91.510,   52.320],
-  ["M9",   91.510,   55.520],
-  ["M9",   86.510,   42.720],
-  ["M9",   86.510,   45.920],
-  ["M9",   86.510,   49.120],
-  ["M9",   86.510,   52.320],
-  ["M9",   86.510,   55.520],
-  ["M9",   81.510,   42.720],
-  ["M9",   81.510,   45.920],
-  ["M9",   81.510,   49.120],
-  ["M9",   81.510,   52.320],
-  ["M9",   81.510,   55.520],
-  ["M9",   91.510,  122.720],
-  ["M9",   91.510,  125.920],
-  ["M9",   91.510,  129.120],
-  ["M9",   91.510,  132.320],
-  ["M9",   91.510,  135.520],
-  ["M9",   86.510,  122.720],
-  ["M9",   86.510,  125.920],
-  ["M9",   86.510,  129.120],
-  ["M9",   86.510,  132.320],
-  ["M9",   86.510,  135.520],
-  ["M9",   81.510,  122.720],
-  ["M9",   81.510,  125.920],
-  ["M9",   81.510,  129.120],
-  ["M9",   81.510,  132.320],
-  ["M9",   81.510,  135.520],
-  ["M9",  131.510,    2.720],
-  ["M9",  131.510,    5.920],
-  ["M9",  131.510,    9.120],
-  ["M9",  131.510,   12.320],
-  ["M9",  131.510,   15.520],
-  ["M9",  126.510,    2.720],
-  ["M9",  126.510,    5.920],
-  ["M9",  126.510,    9.120],
-  ["M9",  126.510,   12.320],
-  ["M9",  126.510,   15.520],
-  ["M9",  121.510,    2.720],
-  ["M9",  121.510,    5.920],
-  ["M9",  121.510,    9.120],
-  ["M9",  121.510,   12.320],
-  ["M9",  121.510,   15.520],
-  ["M9",  131.510,   82.720],
-  ["M9",  131.510,   85.920],
-  ["M9",  131.510,   89.120],
-  ["M9",  131.510,   92.320],
-  ["M9",  131.510,   95.520],
-  ["M9",  126.510,   82.720],
-  ["M9",  126.510,   85.920],
-  ["M9",  126.510,   89.120],
-  ["M9",  126.510,   92.320],
-  ["M9",  126.510,   95.520],
-  ["M9",  121.510,   82.720],
-  ["M9",  121.510,   85.920],
-  ["M9",  121.510,   89.120],
-  ["M9",  121.510,   92.320],
-  ["M9",  121.510,   95.520],
-  ["M9",  171.510,   42.720],
-  ["M9",  171.510,   45.920],
-  ["M9",  171.510,   49.120],
-  ["M9",  171.510,   52.320],
-  ["M9",  171.510,   55.520],
-  ["M9",  166.510,   42.720],
-  ["M9",  166.510,   45.920],
-  ["M9",  166.510,   49.120],
-  ["M9",  166.510,   52.320],
-  ["M9",  166.510,   55.520],
-  ["M9",  161.510,   42.720],
-  ["M9",  161.510,   45.920],
-  ["M9",  161.510,   49.120],
-  ["M9",  161.510,   52.320],
-  ["M9",  161.510,   55.520],
-  ["M9",  171.510,  122.720],
-  ["M9",  171.510,  125.920],
-  ["M9",  171.510,  129.120],
-  ["M9",  171.510,  132.320],
-  ["M9",  171.510,  135.520],
-  ["M9",  166.510,  122.720],
-  ["M9",  166.510,  125.920],
-  ["M9",  166.510,  129.120],
-  ["M9",  166.510,  132.320],
-  ["M9",  166.510,  135.520],
-  ["M9",  161.510,  122.720],
-  ["M9",  161.510,  125.920],
-  ["M9",  161.510,  129.120],
-  ["M9",  161.510,  132.320],
-  ["M9",  161.510,  135.520],
-  ["M9",  211.510,    2.720],
-  ["M9",  211.510,    5.920],
-  ["M9",  211.510,    9.120],
-  ["M9",  211.510,   12.320],
-  ["M9",  211.510,   15.520],
-  ["M9",  206.510,    2.720],
-  ["M9",  206.510,    5.920],
-  ["M9",  206.510,    9.120],
-  ["M9",  206.510,   12.320],
-  ["M9",  206.510,   15.520],
-  ["M9",  201.510,    2.720],
-  ["M9",  201.510,    5.920],
-  ["M9",  201.510,    9.120],
-  ["M9",  201.510,   12.320],
-  ["M9",  201.510,   15.520],
-  ["M9",  211.510,   82.720],
-  ["M9",  211.510,   85.920],
-  ["M9",  211.510,   89.120],
-  ["M9",  211.510,   92.320],
-  ["M9",  211.510,   95.520],
-  ["M9",  206.510,   82.720],
-  ["M9",  206.510,   85.920],
-  ["M9",  206.510,   89.120],
-  ["M9",  206.510,   92.320],
-  ["M9",  206.510,   95.520],
-  ["M9",  201.510,   82.720],
-  ["M9",  201.510,   85.920],
-  ["M9",  201.510,   89.120],
-  ["M9",  201.510,   92.320],
-  ["M9",  201.510,   95.520],
+  ["M9",   11.510,   43.800],
+  ["M9",   11.510,   47.000],
+  ["M9",   11.510,   50.200],
+  ["M9",   11.510,   53.400],
+  ["M9",   11.510,   56.600],
+  ["M9",    6.510,   43.800],
+  ["M9",    6.510,   47.000],
+  ["M9",    6.510,   50.200],
+  ["M9",    6.510,   53.400],
+  ["M9",    6.510,   56.600],
+  ["M9",   11.510,  123.800],
+  ["M9",   11.510,  127.000],
+  ["M9",   11.510,  130.200],
+  ["M9",   11.510,  133.400],
+  ["M9",   11.510,  136.600],
+  ["M9",    6.510,  123.800],
+  ["M9",    6.510,  127.000],
+  ["M9",    6.510,  130.200],
+  ["M9",    6.510,  133.400],
+  ["M9",    6.510,  136.600],
+  ["M9",   51.510,    3.800],
+  ["M9",   51.510,    7.000],
+  ["M9",   51.510,   10.200],
+  ["M9",   51.510,   13.400],
+  ["M9",   51.510,   16.600],
+  ["M9",   46.510,    3.800],
+  ["M9",   46.510,    7.000],
+  ["M9",   46.510,   10.200],
+  ["M9",   46.510,   13.400],
+  ["M9",   46.510,   16.600],
+  ["M9",   41.510,    3.800],
+  ["M9",   41.510,    7.000],
+  ["M9",   41.510,   10.200],
+  ["M9",   41.510,   13.400],
+  ["M9",   41.510,   16.600],
+  ["M9",   51.510,   83.800],
+  ["M9",   51.510,   87.000],
+  ["M9",   51.510,   90.200],
+  ["M9",   51.510,   93.400],
+  ["M9",   51.510,   96.600],
+  ["M9",   46.510,   83.800],
+  ["M9",   46.510,   87.000],
+  ["M9",   46.510,   90.200],
+  ["M9",   46.510,   93.400],
+  ["M9",   46.510,   96.600],
+  ["M9",   41.510,   83.800],
+  ["M9",   41.510,   87.000],
+  ["M9",   41.510,   90.200],
+  ["M9",   41.510,   93.400],
+  ["M9",   41.510,   96.600],
+  ["M9",   91.510,   43.800],
+  ["M9",   91.510,   47.000],
+  ["M9",   91.510,   50.200],
+  ["M9",   91.510,   53.400],
+  ["M9",   91.510,   56.600],
+  ["M9",   86.510,   43.800],
+  ["M9",   86.510,   47.000],
+  ["M9",   86.510,   50.200],
+  ["M9",   86.510,   53.400],
+  ["M9",   86.510,   56.600],
+  ["M9",   81.510,   43.800],
+  ["M9",   81.510,   47.000],
+  ["M9",   81.510,   50.200],
+  ["M9",   81.510,   53.400],
+  ["M9",   81.510,   56.600],
+  ["M9",   91.510,  123.800],
+  ["M9",   91.510,  127.000],
+  ["M9",   91.510,  130.200],
+  ["M9",   91.510,  133.400],
+  ["M9",   91.510,  136.600],
+  ["M9",   86.510,  123.800],
+  ["M9",   86.510,  127.000],
+  ["M9",   86.510,  130.200],
+  ["M9",   86.510,  133.400],
+  ["M9",   86.510,  136.600],
+  ["M9",   81.510,  123.800],
+  ["M9",   81.510,  127.000],
+  ["M9",   81.510,  130.200],
+  ["M9",   81.510,  133.400],
+  ["M9",   81.510,  136.600],
+  ["M9",  131.510,    3.800],
+  ["M9",  131.510,    7.000],
+  ["M9",  131.510,   10.200],
+  ["M9",  131.510,   13.400],
+  ["M9",  131.510,   16.600],
+  ["M9",  126.510,    3.800],
+  ["M9",  126.510,    7.000],
+  ["M9",  126.510,   10.200],
+  ["M9",  126.510,   13.400],
+  ["M9",  126.510,   16.600],
+  ["M9",  121.510,    3.800],
+  ["M9",  121.510,    7.000],
+  ["M9",  121.510,   10.200],
+  ["M9",  121.510,   13.400],
+  ["M9",  121.510,   16.600],
+  ["M9",  131.510,   83.800],
+  ["M9",  131.510,   87.000],
+  ["M9",  131.510,   90.200],
+  ["M9",  131.510,   93.400],
+  ["M9",  131.510,   96.600],
+  ["M9",  126.510,   83.800],
+  ["M9",  126.510,   87.000],
+  ["M9",  126.510,   90.200],
+  ["M9",  126.510,   93.400],
+  ["M9",  126.510,   96.600],
+  ["M9",  121.510,   83.800],
+  ["M9",  121.510,   87.000],
+  ["M9",  121.510,   90.200],
+  ["M9",  121.510,   93.400],
+  ["M9",  121.510,   96.600],
+  ["M9",  171.510,   43.800],
+  ["M9",  171.510,   47.000],
+  ["M9",  171.510,   50.200],
+  ["M9",  171.510,   53.400],
+  ["M9",  171.510,   56.600],
+  ["M9",  166.510,   43.800],
+  ["M9",  166.510,   47.000],
+  ["M9",  166.510,   50.200],
+  ["M9",  166.510,   53.400],
+  ["M9",  166.510,   56.600],
+  ["M9",  161.510,   43.800],
+  ["M9",  161.510,   47.000],
+  ["M9",  161.510,   50.200],
+  ["M9",  161.510,   53.400],
+  ["M9",  161.510,   56.600],
+  ["M9",  171.510,  123.800],
+  ["M9",  171.510,  127.000],
+  ["M9",  171.510,  130.200],
+  ["M9",  171.510,  133.400],
+  ["M9",  171.510,  136.600],
+  ["M9",  166.510,  123.800],
+  ["M9",  166.510,  127.000],
+  ["M9",  166.510,  130.200],
+  ["M9",  166.510,  133.400],
+  ["M9",  166.510,  136.600],
+  ["M9",  161.510,  123.800],
+  ["M9",  161.510,  127.000],
+  ["M9",  161.510,  130.200],
+  ["M9",  161.510,  133.400],
+  ["M9",  161.510,  136.600],
+  ["M9",  211.510,    3.800],
+  ["M9",  211.510,    7.000],
+  ["M9",  211.510,   10.200],
+  ["M9",  211.510,   13.400],
+  ["M9",  211.510,   16.600],
+  ["M9",  206.510,    3.800],
+  ["M9",  206.510,    7.000],
+  ["M9",  206.510,   10.200],
+  ["M9",  206.510,   13.400],
+  ["M9",  206.510,   16.600],
+  ["M9",  201.510,    3.800],
+  ["M9",  201.510,    7.000],
+  ["M9",  201.510,   10.200],
+  ["M9",  201.510,   13.400],
+  ["M9",  201.510,   16.600],
+  ["M9",  211.510,   83.800],
+  ["M9",  211.510,   87.000],
+  ["M9",  211.510,   90.200],
+  ["M9",  211.510,   93.400],
+  ["M9",  211.510,   96.600],
+  ["M9",  206.510,   83.800],
+  ["M9",  206.510,   87.000],
+  ["M9",  206.510,   90.200],
+  ["M9",  206.510,   93.400],
+  ["M9",  206.510,   96.600],
+  ["M9",  201.510,   83.800],
+  ["M9",  201.510,   87.000],
+  ["M9",  201.510,   90.200],
+  ["M9",  201.510,   93.400],
+  ["M9",  201.510,   96.600],
 ]
