@@ -13,132 +13,106 @@ from the A0 database by script.
 
 ![Routed layout](runs/layout_placed.png)
 
-The picture shows the routed A0 block of Run 25 (`make picture
-PICTURE_DB=build/flow/final/request_decoder.odb`, on the database that its
-sign-off run judged): the ten macros in grey, flip-flops coloured by unit
-(parser blue, splitter red, media queues green, payload buffer orange,
-AXI4-Lite yellow, completion pink), and other cells in light grey. Ingress
-enters on the west edge and the media ports leave on the east edge.
+The picture shows the routed A0 block of release 1.0 (Run 25, `make picture
+PICTURE_DB=build/flow/final/request_decoder.odb`): the ten macros in grey,
+flip-flops coloured by unit (parser blue, splitter red, media queues green,
+payload buffer orange, AXI4-Lite yellow, completion pink), and other cells in
+light grey. Ingress enters on the west edge and the media ports leave on the
+east edge.
 
-## Release 1.0
+## Release 1.0 and this revision
 
-Release 1.0 ships A0 and B0. Every figure of the release comes from Run 25
-at commit 4e8f89d: one `make signoff` from an empty build folder that built
-A0 to its GDS and B0 by its ECO, and printed **SIGNOFF PASS** for both. The
-release runs (`signoff run ... --release`) printed SIGNOFF PASS for both
-revisions on those databases. What is closed and what is open is under
-"Status" and "Open items" below.
+Release 1.0 (commit 4e8f89d) shipped A0 and B0, both signed off by Run 25, one
+`make signoff` from an empty build folder that printed **SIGNOFF PASS** for
+both revisions, and by the release runs (`signoff run ... --release`).
+
+This revision changes the RTL of release 1.0 and is laid out again:
+
+- each media port has a slot in the payload drain, which sends a write's or
+  atomic's command with its first payload read, in place of the port lock of
+  stage T, so writes and atomics that share a port run at line rate;
+- the drain serves nearly empty media queues first, so line rate holds at
+  every queue depth from 4 to 12;
+- the media queues have the planned depth of 8 instead of 12, and the outline
+  is derived again for 54% starting utilization (222.048 x 140.400 um);
+- ENABLE, INTERLEAVE and the indirect read are reset only by a reset of both
+  domains, so an AXI4-Lite reset alone no longer changes the interleave that
+  live traffic uses, and an indirect read written during a core reset returns
+  the selected entry.
+
+**This revision is not signed off.** Run 30, `make signoff NUM_THREADS=12
+SIGNOFF_FLAGS=--record` from an empty build folder at commit a9fa31f, was
+started to build and sign off both revisions; its record will give the
+layout figures. The figures of this revision below come from the function
+checks and the floorplan stage. No metal ECO was made for these changes, so
+no ECO patch of them stands in the tree.
 
 ## Targets and results
 
 The targets of the specification against what has been measured are given
-below. Every figure is from Run 25 (record "Run 25: make signoff from an
-empty build folder again"). SRAM timing and power rest on the kit's
-typical-only fakeram views and the assumed 4 mW a macro, so every timing,
-power and drop figure is an estimate.
+below. The column of this revision holds what has been measured on it so far;
+the columns of release 1.0 hold Run 25's figures for the RTL of commit
+4e8f89d (record "Run 25: make signoff from an empty build folder again").
+SRAM timing and power rest on the kit's typical-only fakeram views and the
+assumed 4 mW a macro, so every timing, power and drop figure is an estimate.
 
-| Target | Specification | A0, Run 25 | B0, Run 25 | Source |
-|---|---|---|---|---|
-| Ingress rate, lowest of the workload run's streams, each judged on its own (specification, section 7.1) | at least 271 Gb/s in every stream | to be measured (Run 25 measured 271.5 Gb/s on the run's earlier four streams) | to be measured | sign-off `bench` |
-| Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | sign-off `bench` |
-| Cells | about 46,000 synthesized (specification, section 1) | 46,160 after synthesis, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | sign-off `size`, `make scan-shift`, sign-off `frozen` |
-| Die area | 32,130 to 32,710 um2 | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | sign-off `goals`, `frozen` |
-| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan, 60.7% routed | 60.9% routed | `check_targets.tcl` |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | +17.8 ps (`axil_rst_n` to `u_clock_reset.axil_reset_sampled_reg`); +27.4 ps at TT, +33.5 ps at FF | +18.4 ps (the same path); +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
-| Hold in both modes at SS, TT and FF | no negative slack | +8.4 ps at FF in both modes (`u_packet_parser.queue_entry[4][81]_reg` to `c_sequence[5]_reg`); at least +13.7 ps at SS and TT | +9.4 ps at FF in both modes (`payload_write_data[254]_reg` to `u_request_splitter.c_descriptor[64]_reg`); at least +13.4 ps at SS and TT | sign-off `slack` |
-| Slew | 320 ps | 296.9 ps at FF (`miss_data[13]_reg/SE`), 286.9 ps at SS, no pin over | 317.3 ps at FF (`miss_data[2]_reg/SE`), 303.7 ps at SS, no pin over | sign-off `electrical` |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 340.9 ps (mean 311.4 ps) and 367.2 ps | 341.6 ps (mean 311.7 ps) and 365.5 ps, with the tree frozen | `check_targets.tcl`, sign-off SS parasitics |
-| Skew | 80 ps | 52.0 ps core_clk, 68.0 ps axil_clk | 52.0 ps, 67.8 ps | `check_targets.tcl`, sign-off SS parasitics |
-| Port registers from the mean arrival, clock pin slew | 47 ps, 60 ps | pass | pass | sign-off `clocks` |
-| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | 162.0 ps on the media inputs, 181.3 ps or more on the others | +18.4 ps or more on every group; the moved miss/fill bus +24.9 ps (inputs) and +61.7 ps (outputs) | `check_targets.tcl`, sign-off SS parasitics |
-| SLVT share | at most 28% | 8.6% | 8.9% | `check_targets.tcl` |
-| Global routing overflow | none | none, 24.08% usage | incremental global routing of the touched nets | global route stage, B0 ECO |
-| Detailed routing | clean | 0 violations left by the detailed route, the route repair and the route ECO, each of which routes every net | 0 violations left; every net routed again (see "Open items") | stage logs; sign-off `routing` passes |
-| DRC, LVS, IR drop | clean, clean, 3% a rail | pass (LVS traces metal to the cells' pins, since the kit has no deck); drop 2.41% (VSS), 1.63% (VDD) | pass; drop 2.42% (VSS), 1.63% (VDD) | sign-off `drc`, `lvs`, `ir` |
-| Power, workload at 943 ps | no target | 99.36 mW | 99.98 mW | sign-off `power` |
-| Coverage, mutants, gate-level bench | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught; 24 of 24 | the same RTL; 24 of 24 on B0's netlist | sign-off `coverage`, `mutants`, `gatesim` |
-| Scan shift, four-state reset | pass | pass: 1,796 shift cycles; 18 control outputs known after reset | pass on B0's database, the same figures (run after Run 25 with the targets `b0-scan-shift` and `b0-four-state`, which `make signoff` now runs) | `make scan-shift`, `make four-state`, `make b0-scan-shift`, `make b0-four-state` |
-| B0: disturbed instances, B0 budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | \- | 1.09% (259 added, 225 resized, 187 moved, 0 removed, of 61,286); budgets pass in both modes; 0 clock-tree changes | sign-off `goals` and `frozen`, `make b0-budgets` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
+| Target | Specification | This revision | Release 1.0, A0 (Run 25) | Release 1.0, B0 (Run 25) | Source |
+|---|---|---|---|---|---|
+| Ingress rate, lowest of the workload run's 32 streams, each judged on its own (specification, section 7.1) | at least 271 Gb/s in every stream | 271.1 Gb/s at depths 4, 8 and 12, seeds 1 to 4 (`make bench-depth`); 271.5 Gb/s in sign-off's `bench` at seed 1 | 271.5 Gb/s on the run's earlier four streams | the same | sign-off `bench`, `scripts/bench_at_depth.sh` |
+| Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | sign-off `bench` |
+| Cells | about 44,000 synthesized at media queue depth 8 (specification, section 1) | 44,419 after synthesis (Run 30) | 46,160 after synthesis at depth 12, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | flow synthesis, sign-off `size` |
+| Die area | the specification's window, 30,851 to 31,413 um2 at depth 8 (section 5.1); the locked goal of 32,130 to 32,710 um2 is listed as pending | 31,176 um2 (222.048 x 140.400 um, 1.582) | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | floorplan stage, sign-off `goals` |
+| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan (Run 30) | 53.9% | \- | floorplan stage, `check_targets.tcl` |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | Run 30 | +17.8 ps; +27.4 ps at TT, +33.5 ps at FF | +18.4 ps; +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
+| Hold in both modes at SS, TT and FF | no negative slack | Run 30 | +8.4 ps at FF | +9.4 ps at FF | sign-off `slack` |
+| Slew | 320 ps | Run 30 | 296.9 ps at FF | 317.3 ps at FF | sign-off `electrical` |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | Run 30 | 340.9 ps and 367.2 ps | 341.6 ps and 365.5 ps, tree frozen | `check_targets.tcl` |
+| Skew | 80 ps | Run 30 | 52.0 ps, 68.0 ps | 52.0 ps, 67.8 ps | `check_targets.tcl` |
+| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | Run 30 | 162.0 ps or more | +18.4 ps or more on every group | `check_targets.tcl` |
+| SLVT share | at most 28% | Run 30 | 8.6% | 8.9% | `check_targets.tcl` |
+| Routing | no overflow, clean | Run 30 | none; 0 violations | 0 violations; every net routed again | stage logs, sign-off `routing` |
+| DRC, LVS, IR drop | clean, clean, 3% a rail | Run 30 | pass; drop 2.41% | pass; drop 2.42% | sign-off `drc`, `lvs`, `ir` |
+| Power, workload at 943 ps | no target | Run 30 | 99.36 mW | 99.98 mW | sign-off `power` |
+| Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught, the survivor proved equivalent at the ports while valid is high (`make mutant-proof`) | 100%; 29 of 30 | the same RTL | sign-off `coverage`, `mutants` |
+| Unit benches | pass, misses listed | 17 pass; 1 listed miss (whole-request stage T, 0.714, bounds 0.709 to 0.719) | 2 listed misses | \- | `make unit`, `make unit-bad` |
+| Scan shift, four-state reset | pass | Run 30 | pass: 1,796 shift cycles; 18 outputs known | pass | `make scan-shift`, `make four-state` |
+| B0: disturbed instances, budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | Run 30 | \- | 1.09%; budgets pass; 0 clock-tree changes | sign-off `goals`, `frozen` |
+| Sign-off | SIGNOFF PASS | Run 30 | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
 
-The A0 figures come from the full sign-off run on Run 25's final database
-(record, section 3) and from `make targets`, `make scan-shift` and `make
-four-state` on that database and that run's SS parasitics (section 4). The
-B0 figures come from B0's full sign-off run (section 6) and from
-`check_targets.tcl` with B0's constraints on B0's database and its SS
-parasitics (section 7).
+The function figures of this revision come from `make function` and `make
+unit` at commit a9fa31f and from `scripts/bench_at_depth.sh` at commit
+eb52fc3, whose drain choice commit a9fa31f restructures without changing
+it (make bench and the depth runs read the same figures there).
 
 ## Status
 
-**A0 is signed off from an empty build folder (Run 25, commit 4e8f89d).**
-`make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record` started from an empty
-build folder, built A0 to its GDS in 4 hours 9 minutes, and the full
-`signoff run signoff/request_decoder.toml` on that database printed
-**SIGNOFF PASS** (29 checks passed; `record` not applicable in a run with
-`--record`). Figures:
-- setup +17.8 ps at SS, +27.4 ps at TT, +33.5 ps at FF;
-- hold +8.4 ps at FF in both modes (Run 24 read -1.9 ps in the shift mode);
-- no pin over the slew limit (worst 0.297 ns against 0.32);
-- drop 2.41%, power 99.36 mW;
-- die 32,517 um2 at 1.60, inside the specification's outline.
+Closed in this revision: the line-rate cases of writes and atomics that share
+a port, the depth-4 drain, the AXI4-Lite reset under live traffic, the
+indirect read across a core reset, and the queue depth, each with a test in
+the bench that failed on release 1.0's RTL; the specification's and
+interface's gaps; the workload figure judged on every stream; and the unit
+runner's rule for a listed miss (`make unit-bad` rejects six planted faults).
 
-`make targets`, `make scan-shift` and `make four-state` pass on the same
-database and that run's SS parasitics, and `make handoff
-HANDOFF_REVISION=a0` and `make handoff-bad` pass on it. `runs/signoff.csv`
-holds the run's A0 figures. The record is "Run 25: make signoff from an
-empty build folder again".
+Open:
 
-**B0 is signed off in the same run.** The B0 ECO, made by script from
-that A0 database, routed every net again with no violation left, and the
-full `signoff run signoff/request_decoder_b0.toml` printed **SIGNOFF
-PASS** (30 checks passed):
-- 0 clock-tree, logic, outline, pin and pin-order changes outside the moved
-  miss/fill bus;
-- 259 instances added, 225 resized, 187 moved, 0 removed: 1.09% of A0's
-  61,286, against 2%;
-- setup +18.4 ps at SS, hold +9.4 ps at FF in both modes, no pin over the
-  slew limit (worst 0.317 ns);
-- port-path slack at B0's budgets of +18.4 ps or more on every group
-  (AXI4-Lite inputs; the moved miss/fill inputs +24.9 ps), on sign-off's
-  SS parasitics.
-
-`make b0-budgets`, `make b0-floorplan` and `make b0-floorplan-bad` pass on
-the B0 database, and `make signoff` ended with every sign-off run and own
-check at exit 0, 5 hours 45 minutes after it started.
-
-**Release 1.0.** Both release runs printed **SIGNOFF PASS** on Run 25's
-databases: `signoff run signoff/request_decoder.toml --release` (30 checks
-passed, `record` among them, which judges `runs/signoff.csv`) and
-`signoff run signoff/request_decoder_b0.toml --release -j 8` (31 checks
-passed), each with an `--out` folder of its own. Every figure of the
-release comes from Run 25, at commit 4e8f89d. B0's first release run had
-failed on `rebuilt` alone, because it was started beside `make handoff
-HANDOFF_REVISION=b0`, which empties `build/handoff/b0` first; the second
-was started after the hand-off had ended, on the same B0 database (record
-"Run 25: make signoff from an empty build folder again", section 7).
-`make handoff` built the views of both revisions from the signed-off
-databases, and `make handoff-bad` rejected every planted fault on each.
-Nothing stands in `signoff/pending`. The commits after 4e8f89d change the
-records and documents, add the `ROUTE_ROUNDS` setting, whose default keeps
-every stage's inputs and settings as Run 25 hashed them, mend the
-planting of the SPEF fault in `make handoff-bad`, and add the scan shift
-and the four-state reset run on the B0 database to `make signoff`'s own
-checks (`b0-scan-shift`, `b0-four-state`), which passed on Run 25's B0
-database when run by themselves.
-
-Closed: A0 and B0 signed off from one `make signoff` from an empty build
-folder, the own checks of both revisions, the hand-off views of both
-revisions, and both release runs. Open, below under "Open items": the
-five-hour target, the routing of every net again in the route repair, the
-route ECO and B0 (not an incremental routing of the touched nets), one
-surviving mutant, two unit bench misses, and the threshold-swap step's
-two-corner reading of `axil_rst_n`.
-
-The RTL is frozen at commit 69aeb03 and has two recorded changes since, in
-the specification's freeze list: the divider's sample of `axil_rst_n`
-(commit 2290691) and the alternation of atomics between the payload banks
-(commit 35d079c), which takes a stream of atomics alone from 175.1 Gb/s to
-271.5 Gb/s.
+- **Layout and sign-off of this revision** (Run 30, above).
+- **Die-area goal.** The locked goal of 32,130 to 32,710 um2 holds the
+  outline of depth 12, so it stands in `signoff/pending` for A0 and B0 with
+  the window of the specification (section 5.1).
+- **Five-hour target, missed by release 1.0.** Run 25 took 5 hours 45
+  minutes, because every net is routed four times (in the detailed route,
+  in both repair rounds and in B0). `ROUTE_ROUNDS=1` leaves out one round
+  but read hold -4.1 ps at FF in Run 26, so the default stays at two.
+- **Incremental detailed routing cannot finish on this block**, so the
+  route repair, the route ECO and B0 route every net again, although B0's
+  plan asks for the touched nets alone; the router stops on DRT-1231 at
+  pins that no change touched (record "Run 26: trials of the B0 and
+  one-round routing settings", section 1).
+- **The two-corner session of the threshold-swap step** reads the
+  `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
+  slow delays up to its divider at FF there.
+- **Known limits** of the drain's wait, a second indirect read and the reset
+  paths of `axil_clk` are listed in the Integration Notes, section 10.
 
 ## Tools
 
@@ -156,7 +130,8 @@ make ci
 
 `make ci` runs `signoff run signoff/request_decoder.toml --only
 lock,design,bench,coverage,mutants` and then the proof of the surviving
-mutant (`make mutant-proof`), the unit benches, the flow through global
+mutant (`make mutant-proof`), the unit benches and their planted faults
+(`make unit-bad`), the flow through global
 placement with its own checks, the floorplan and scan check with its planted
 faults, the check of B0's port budgets on the placed design and on a planted
 fault, and `signoff run --early` of A0 and of B0 on the placed database. On a
@@ -177,7 +152,7 @@ Other targets:
 | `make b0-scan-shift`, `b0-four-state` | the scan shift and the four-state reset run on the B0 database |
 | `make targets` | utilization, SLVT share, insertion delay and skew of each clock, and port-path slack against the B0 margin |
 | `make scan-shift` | a gate-level shift through every scan chain |
-| `make mutant-proof` | the proof that the mutant left alive by the mutants check is equivalent, with the same bit held at 0 as its planted fault |
+| `make mutant-proof` | the proof that the mutant left alive by the mutants check is equivalent at the ports while valid is high, with the same bit held at 0 and a drain command without its slot as planted faults |
 | `make four-state` | a four-state gate-level run in which no control output may be unknown after reset |
 | `make cell-count` | cells by unit |
 | `make port-slack` | port-path setup slack of the placed design against the B0 margin |
@@ -186,60 +161,11 @@ Other targets:
 | `make pin-order-table` | the committed pin order table of a revision, `doc/pin_order_a0.csv` or `b0` |
 | `make model` | the Murphi models (outside CI) |
 | `make unit` | the unit benches and their listed misses |
+| `make unit-bad` | the unit runner on planted faults, each of which must fail |
 | `make bench-depth DEPTH=N` | the workload at another media queue depth |
 
 Each own check has a target with the suffix `-bad` that plants a fault in a
 copy of the database and requires the check to fail on it.
-
-## Open items
-
-- **The five-hour target of the closure plan is missed.** Run 25 reached
-  A0's GDS in 4 hours 9 minutes and A0's SIGNOFF PASS in 4 hours 39
-  minutes; B0 signed off at 5 hours 42 minutes, and the own checks ended at
-  5 hours 45 minutes. Four routings of every net, of 61 to 73 minutes of
-  router time each at 12 threads on this machine, are most of it; the same
-  detailed routing took 61 minutes on Run 24's machine and 73 on Run 25's.
-  `make signoff ROUTE_ROUNDS=1` leaves out the route repair and saves one
-  of them (A0's GDS at about 3 hours). In Run 26, on Run 25's detailed
-  route, it read hold -4.1 ps at FF on two endpoints (an SRAM write-data
-  pin the worst), so A0 did not sign off, and the default stays at two
-  rounds (record "Run 26: trials of the B0 and one-round routing settings",
-  section 2; specification, section 7.9).
-- **Incremental detailed routing cannot finish on this block**, so the
-  route repair, the route ECO and B0 each route every net again, although
-  B0's plan asks for the touched nets alone. In Run 26 B0 was routed with
-  `B0_REROUTE=touched` on Run 25's B0 inputs: the router stopped on
-  DRT-1231 at `u_media_queue0.entries[4][43]_reg/SE` in its first pass,
-  and, with that net unrouted, at two SI pins in its third pass; two of
-  the three pins had stopped Run 22's route ECO too. The standing wire of
-  each of those nets touches its pin's M2 bar at both ends (SE) or beside
-  the pin's via to M1 (SI) (record "Run 26: trials of the B0 and one-round
-  routing settings", section 1); why the router then finds no access point
-  was not settled.
-- **The two-corner session of the threshold-swap step** reads the
-  `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
-  slow delays up to its divider at FF there, and the step spends its round
-  on that path.
-- **One mutant survives**, a stage T write pointer bit
-  (`request_splitter.sv:437`), which sign-off's proof did not decide in its
-  time limit. In the mutated netlist the bit feeds only
-  `write_ahead[3][2]`. Bit 0 of `3 - write_pointer` is held at 1, which
-  changes that distance only at pointer values 1 and 3, and at both the
-  compare gives the same result. `make mutant-proof`
-  (`scripts/mutant_equivalence.sh`, also in `make ci`) repeats the proof on
-  the splitter alone, whose inputs are all free. It reads the RTL as the
-  mutants check does (`read_slang --ignore-assertions`), patches that one
-  line in the one instance, and proves the bit held at 1 equivalent by
-  Yosys's `equiv_induct` and by a SAT check with every flip-flop cut. The
-  same bit held at 0 must be refuted in three ways (an unproven cell, the
-  cut check, and a trace from the zero state whose outputs differ in cycle
-  5), or the check fails. It printed PASS in 172 s on one thread. No test
-  can catch this mutant, so the mutants check stays at 29 of 30.
-- **Two unit bench cases fail** and stay in as listed misses: the drain with two
-  ports at 16 KB granules behind a depth-4 media queue (0.897 of line rate),
-  and the drain behind a stage T that issues whole requests.
-- **Run 19's worst path** (`s_hit[2]_reg` to a tag macro's address) is no
-  longer among the worst and was not studied further.
 
 ## Layout of the repository
 
