@@ -41,9 +41,10 @@ This revision changes the RTL of release 1.0 and is laid out again:
   the selected entry.
 
 **This revision is not signed off.** Run 30, `make signoff NUM_THREADS=12
-SIGNOFF_FLAGS=--record` from an empty build folder at commit a9fa31f, was
-started to build and sign off both revisions; its record will give the
-layout figures. The figures of this revision below come from the function
+SIGNOFF_FLAGS=--record`, started from an empty build folder at commit a9fa31f
+and continued from its floorplan at commit c1603f1, builds and signs off both
+revisions; its record ("Runs 27 to 30: drain slots, depth 8 and a new
+outline") will give the layout figures. The figures of this revision below come from the function
 checks and the floorplan stage. No metal ECO was made for these changes, so
 no ECO patch of them stands in the tree.
 
