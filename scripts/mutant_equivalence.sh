@@ -37,7 +37,7 @@ package_line=176
 package_expected="command_beat_of[BEAT_LAST_BIT] = piece.opcode == MEDIA_READ;"
 expected="assign command_beat[port] = drain_busy[port] ? drain_command_beat[port] : command_beat_of(t_head[port]);"
 drain_rtl=rtl/payload_buffer.sv
-drain_line=160
+drain_line=158
 drain_expected="assign command_valid[port] = choice[port] && !slot_started[port];"
 queue_rtl=rtl/media_queue.sv
 reset_rtl=rtl/clock_reset.sv
