@@ -81,9 +81,8 @@ assumed 4 mW a macro, so every timing, power and drop figure is an estimate.
 | Sign-off | SIGNOFF PASS | Run 30 | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
 
 The function figures of this revision come from `make function` and `make
-unit` at commit a9fa31f and from `scripts/bench_at_depth.sh` at commit
-eb52fc3, whose drain choice commit a9fa31f restructures without changing
-it (make bench and the depth runs read the same figures there).
+unit` at commit a9fa31f, from `scripts/bench_at_depth.sh` at depths 4, 8 and
+12 on the RTL of that commit, and from the floorplan stage of Run 30.
 
 ## Status
 
@@ -136,7 +135,7 @@ mutant (`make mutant-proof`), the unit benches and their planted faults
 placement with its own checks, the floorplan and scan check with its planted
 faults, the check of B0's port budgets on the placed design and on a planted
 fault, and `signoff run --early` of A0 and of B0 on the placed database. On a
-clean clone of commit 1e09c6a it took 9.9 minutes on 15 cores, beside a
+clean clone of commit 87e5af2 it took 11.5 minutes on 15 cores, beside a
 detailed routing at 12 threads.
 
 Other targets:
