@@ -13,12 +13,12 @@ from the A0 database by script.
 
 ![Routed layout](runs/layout_placed.png)
 
-The picture shows the routed A0 block of release 1.0 (Run 25, `make picture
-PICTURE_DB=build/flow/final/request_decoder.odb`): the ten macros in grey,
-flip-flops coloured by unit (parser blue, splitter red, media queues green,
-payload buffer orange, AXI4-Lite yellow, completion pink), and other cells in
-light grey. Ingress enters on the west edge and the media ports leave on the
-east edge.
+The picture shows A0 of this revision after the detailed route of Run 30
+(`build/flow/detail_route/9_detail_route.odb`, drawn by the two scripts that
+`make picture` runs): the ten macros in grey, flip-flops coloured by unit
+(parser blue, splitter red, media queues green, payload buffer orange,
+AXI4-Lite yellow, completion pink), and other cells in light grey. Ingress
+enters on the west edge and the media ports leave on the east edge.
 
 ## Release 1.0 and this revision
 
