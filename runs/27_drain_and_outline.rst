@@ -96,5 +96,17 @@ It was stopped and started again in the same folder at commit c1603f1 at
 
 The bump sites and both pin order tables were written again for this outline
 from the floorplan stage's databases (``scripts/bump_sources.tcl``, ``make
-pin-order-table``, and for B0 the bus moved by ``eco/b0_common.tcl``). Its
-figures are added here when it ends.
+pin-order-table``, and for B0 the bus moved by ``eco/b0_common.tcl``).
+
+The drain's rank compare of commit a9fa31f took the path of Run 28 off the
+top of the list. Run 30's stages so far:
+
+.. code-block:: text
+
+   detailed placement   wns max -5.77
+   global route         Total 3317262 806265 24.31%  0 / 0 / 0
+                        setup_wns 6.9 ps  tns 0.0 ps  endpoints 0  (session: slow)
+   detailed route       Number of violations = 0   (fourth pass, 54 min 43 s)
+
+The later stages (route repair, route ECO, final, the sign-off runs and B0)
+had not ended when this record was written.
