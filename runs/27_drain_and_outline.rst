@@ -107,6 +107,17 @@ top of the list. Run 30's stages so far:
    global route         Total 3317262 806265 24.31%  0 / 0 / 0
                         setup_wns 6.9 ps  tns 0.0 ps  endpoints 0  (session: slow)
    detailed route       Number of violations = 0   (fourth pass, 54 min 43 s)
+   route repair         before repair: setup -6.1 ps at SS, hold -6.0 ps at SS
+                        after repair: setup 9.4 ps at SS, hold 15.5 ps at SS
+                        FF hold repair: 15 and 18 hold buffers (func.sdc, shift.sdc), hold 8.0 ps
+                        cells new, resized and moved by the repairs: 43, 6, 0
+                        every net routed again: Number of violations = 0 (fifth pass, 51 min 23 s)
+                        after swap: setup -12.4 ps at SS (two-corner session, flow constraints)
 
-The later stages (route repair, route ECO, final, the sign-off runs and B0)
-had not ended when this record was written.
+The threshold-swap step's two-corner session reads the ``axil_rst_n`` sample
+below sign-off's figure, as in Runs 21 and 22 (record "Run 22: closure from one
+build folder", section 1).
+Run 30 was stopped during the route ECO, before the final stage, the
+sign-off runs and B0. ``make signoff`` in the same build folder continues it
+from the route repair's database, since each stage is stamped by the content
+of its inputs and settings.

@@ -42,11 +42,15 @@ This revision changes the RTL of release 1.0 and is laid out again:
 
 **This revision is not signed off.** Run 30, `make signoff NUM_THREADS=12
 SIGNOFF_FLAGS=--record`, started from an empty build folder at commit a9fa31f
-and continued from its floorplan at commit c1603f1, builds and signs off both
-revisions; its record ("Runs 27 to 30: drain slots, depth 8 and a new
-outline") will give the layout figures. The figures of this revision below come from the function
-checks and the floorplan stage. No metal ECO was made for these changes, so
-no ECO patch of them stands in the tree.
+and continued from its floorplan at commit c1603f1 (record "Runs 27 to 30:
+drain slots, depth 8 and a new outline"). It built A0 through the route
+repair, with no routing overflow, no detailed-routing violation and setup
++9.4 ps at SS by the flow's own timing, and was stopped during the route ECO,
+before the final stage, the sign-off runs and B0. `make signoff` in the same
+build folder continues it from the route repair's database. The figures of
+this revision below come from the function checks and from Run 30's stages.
+No metal ECO was made for these changes, so no ECO patch of them stands in
+the tree.
 
 ## Targets and results
 
@@ -64,21 +68,21 @@ assumed 4 mW a macro, so every timing, power and drop figure is an estimate.
 | Cells | about 44,000 synthesized at media queue depth 8 (specification, section 1) | 44,419 after synthesis (Run 30) | 46,160 after synthesis at depth 12, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | flow synthesis, sign-off `size` |
 | Die area | the specification's window, 30,851 to 31,413 um2 at depth 8 (section 5.1); the locked goal of 32,130 to 32,710 um2 is listed as pending | 31,176 um2 (222.048 x 140.400 um, 1.582) | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | floorplan stage, sign-off `goals` |
 | Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan (Run 30) | 53.9% | \- | floorplan stage, `check_targets.tcl` |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | Run 30 | +17.8 ps; +27.4 ps at TT, +33.5 ps at FF | +18.4 ps; +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
-| Hold in both modes at SS, TT and FF | no negative slack | Run 30 | +8.4 ps at FF | +9.4 ps at FF | sign-off `slack` |
-| Slew | 320 ps | Run 30 | 296.9 ps at FF | 317.3 ps at FF | sign-off `electrical` |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | Run 30 | 340.9 ps and 367.2 ps | 341.6 ps and 365.5 ps, tree frozen | `check_targets.tcl` |
-| Skew | 80 ps | Run 30 | 52.0 ps, 68.0 ps | 52.0 ps, 67.8 ps | `check_targets.tcl` |
-| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | Run 30 | 162.0 ps or more | +18.4 ps or more on every group | `check_targets.tcl` |
-| SLVT share | at most 28% | Run 30 | 8.6% | 8.9% | `check_targets.tcl` |
-| Routing | no overflow, clean | Run 30 | none; 0 violations | 0 violations; every net routed again | stage logs, sign-off `routing` |
-| DRC, LVS, IR drop | clean, clean, 3% a rail | Run 30 | pass; drop 2.41% | pass; drop 2.42% | sign-off `drc`, `lvs`, `ir` |
-| Power, workload at 943 ps | no target | Run 30 | 99.36 mW | 99.98 mW | sign-off `power` |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | not yet judged by sign-off; +9.4 ps after Run 30's route repair (flow timing) | +17.8 ps; +27.4 ps at TT, +33.5 ps at FF | +18.4 ps; +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
+| Hold in both modes at SS, TT and FF | no negative slack | not yet measured | +8.4 ps at FF | +9.4 ps at FF | sign-off `slack` |
+| Slew | 320 ps | not yet measured | 296.9 ps at FF | 317.3 ps at FF | sign-off `electrical` |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | not yet measured | 340.9 ps and 367.2 ps | 341.6 ps and 365.5 ps, tree frozen | `check_targets.tcl` |
+| Skew | 80 ps | not yet measured | 52.0 ps, 68.0 ps | 52.0 ps, 67.8 ps | `check_targets.tcl` |
+| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | not yet measured | 162.0 ps or more | +18.4 ps or more on every group | `check_targets.tcl` |
+| SLVT share | at most 28% | not yet measured | 8.6% | 8.9% | `check_targets.tcl` |
+| Routing | no overflow, clean | no overflow (24.31% usage); 0 violations after the detailed route and after the route repair (Run 30) | none; 0 violations | 0 violations; every net routed again | stage logs, sign-off `routing` |
+| DRC, LVS, IR drop | clean, clean, 3% a rail | not yet measured | pass; drop 2.41% | pass; drop 2.42% | sign-off `drc`, `lvs`, `ir` |
+| Power, workload at 943 ps | no target | not yet measured | 99.36 mW | 99.98 mW | sign-off `power` |
 | Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught, the survivor proved equivalent at the ports while valid is high (`make mutant-proof`) | 100%; 29 of 30 | the same RTL | sign-off `coverage`, `mutants` |
 | Unit benches | pass, misses listed | 17 pass; 1 listed miss (whole-request stage T, 0.714, bounds 0.709 to 0.719) | 2 listed misses | \- | `make unit`, `make unit-bad` |
-| Scan shift, four-state reset | pass | Run 30 | pass: 1,796 shift cycles; 18 outputs known | pass | `make scan-shift`, `make four-state` |
-| B0: disturbed instances, budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | Run 30 | \- | 1.09%; budgets pass; 0 clock-tree changes | sign-off `goals`, `frozen` |
-| Sign-off | SIGNOFF PASS | Run 30 | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
+| Scan shift, four-state reset | pass | not yet measured | pass: 1,796 shift cycles; 18 outputs known | pass | `make scan-shift`, `make four-state` |
+| B0: disturbed instances, budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | not yet measured | \- | 1.09%; budgets pass; 0 clock-tree changes | sign-off `goals`, `frozen` |
+| Sign-off | SIGNOFF PASS | not yet measured | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
 
 The function figures of this revision come from `make function` and `make
 unit` at commit a9fa31f, from `scripts/bench_at_depth.sh` at depths 4, 8 and
