@@ -41,10 +41,10 @@ hold at most two beats first gave every stream at least 271.1 Gb/s.
 At depth 8 the floorplan of release 1.0 (228.096 x 142.560 um) started at
 50.7%. The outline at 54% has a core 133.92 um high, which leaves 7.92 um
 between the payload and cache macros of a column. Run 27 is ``make
-global-route NUM_THREADS=8`` at commit 4333723 (the drain slots with the
-oldest-first order, depth 8) with the floorplan's minimum gap set to 7.5 um
-and the core height rounded to the nearest step, the rule that commit
-cfe71e6 then made. It read no overflow on any layer:
+global-route NUM_THREADS=8`` on the RTL of commit 7ecb4dc (the drain slots
+with the oldest-first order) with the depth of 8 of commit 2f6103c, and with
+the floorplan's minimum gap set to 7.5 um and the core height rounded to the
+nearest step, the rule that commit cfe71e6 then made. It read no overflow on any layer:
 
 .. code-block:: text
 
