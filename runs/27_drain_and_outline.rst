@@ -117,7 +117,8 @@ top of the list. Run 30's stages so far:
 The threshold-swap step's two-corner session reads the ``axil_rst_n`` sample
 below sign-off's figure, as in Runs 21 and 22 (record "Run 22: closure from one
 build folder", section 1).
-Run 30 was stopped during the route ECO, before the final stage, the
+The route ECO routed every net again with no violation left (third pass)
+and swapped no cell. Run 30 was stopped in the final stage, before the
 sign-off runs and B0. ``make signoff`` in the same build folder continues it
-from the route repair's database, since each stage is stamped by the content
-of its inputs and settings.
+from the route ECO's database, since each stage is stamped by the content of
+its inputs and settings.

@@ -44,10 +44,11 @@ This revision changes the RTL of release 1.0 and is laid out again:
 SIGNOFF_FLAGS=--record`, started from an empty build folder at commit a9fa31f
 and continued from its floorplan at commit c1603f1 (record "Runs 27 to 30:
 drain slots, depth 8 and a new outline"). It built A0 through the route
-repair, with no routing overflow, no detailed-routing violation and setup
-+9.4 ps at SS by the flow's own timing, and was stopped during the route ECO,
-before the final stage, the sign-off runs and B0. `make signoff` in the same
-build folder continues it from the route repair's database. The figures of
+repair and the route ECO, with no routing overflow, no detailed-routing
+violation and setup +9.4 ps at SS by the flow's own timing after the route
+repair, and was stopped in the final stage, before the sign-off runs and B0.
+`make signoff` in the same build folder continues it from the route ECO's
+database. The figures of
 this revision below come from the function checks and from Run 30's stages.
 No metal ECO was made for these changes, so no ECO patch of them stands in
 the tree.
