@@ -82,7 +82,7 @@ from its final database at SS, TT and FF. They are the parasitics against which
 the block was signed off, and the timing models are written with them.
 Sign-off's extraction uses the kit's one set of resistance and capacitance
 values, so the three files are the same file (one SHA-256 for all three in
-the manifest of Run 25), and the corners differ in the cells' Liberty views
+the manifest of Run 30), and the corners differ in the cells' Liberty views
 alone.
 
 Each mode's constraints are read from the block's SDC on the final database at
@@ -173,17 +173,17 @@ balance the registers at the far end of each port against it.
 
 The tree is frozen for B0, so its arrivals at A0 are those that the chip
 balances against in both revisions. The following table gives them for the
-A0 final database of Run 25, from sign-off's extracted parasitics. The means
+A0 final database of Run 30, from sign-off's extracted parasitics. The means
 are sign-off's ``clocks`` figures; the latest arrival and the skew at SS come
 from ``scripts/check_targets.tcl`` (``make targets``) on the same parasitics.
 
-.. table:: Table 3. Clock arrivals at the registers, Run 25
+.. table:: Table 3. Clock arrivals at the registers, Run 30
 
    ============  ==========  ==========  ==========  ===============  ========
    Clock         Mean, SS    Mean, TT    Mean, FF    Latest, SS       Skew, SS
    ============  ==========  ==========  ==========  ===============  ========
-   ``core_clk``  311.4 ps    242.3 ps    204.9 ps    340.9 ps         52.0 ps
-   ``axil_clk``  322.6 ps    250.4 ps    211.7 ps    367.2 ps         68.0 ps
+   ``core_clk``  300.7 ps    232.5 ps    195.5 ps    335.3 ps         52.8 ps
+   ``axil_clk``  303.6 ps    234.2 ps    196.6 ps    347.6 ps         67.9 ps
    ============  ==========  ==========  ==========  ===============  ========
 
 ``axil_clk`` is made inside the block by a clock gate that passes every other
@@ -263,9 +263,9 @@ against the chip's share.
 ======
 
 The block has eight scan chains of SDFH flip-flops, from ``scan_in[i]`` to
-``scan_out[i]`` on the south edge, of 1,475 or 1,476 flip-flops each, in
+``scan_out[i]`` on the south edge, of 1,244 or 1,245 flip-flops each, in
 both revisions: ``make scan-shift`` and ``make b0-scan-shift`` shifted
-every chain through on Run 25's A0 and B0 databases (1,796 shift cycles). Each flip-flop has only a QN output, so a chain inverts the shifted value
+every chain through on Run 30's A0 and B0 databases (1,565 shift cycles). Each flip-flop has only a QN output, so a chain inverts the shifted value
 at every stage. ``scan_mode`` high holds the divider's gate open, and
 ``scan_en`` high selects the shift path and opens every clock gate through its
 test enable, so every register shifts on ``clk``. The chip shifts at 100 MHz,
@@ -289,7 +289,7 @@ in ``eco/`` and the route repair's scripts of ``flow/``:
    watching, so the touched nets get new guides, and every net is then
    routed again in detail on its guides. Among the standing wires the
    detailed router stops on DRT-1231 at pins that nothing touched
-   (Specification, section 7.9). In Run 25 this routing took 59 minutes at
+   (Specification, section 7.9). In Run 30 this routing took 56 minutes at
    12 threads and left no violation.
 #. The routed B0 database is extracted, and LVT cells on paths below a
    10 ps setup margin against the B0 budgets are swapped to their SLVT
@@ -349,8 +349,8 @@ table.
 =================================
 
 The following limits apply to both revisions. Figures of the layout come
-from Run 25 (record "Run 25: make signoff from an empty build folder
-again"), the layout of release 1.0, unless another run is named. The
+from Run 30 (record "Runs 27 to 30: drain slots, depth 8 and a new
+outline"), unless another run is named. The
 sign-off's pending list holds the locked die-area goal of each revision,
 which was set for media queues of depth 12 (Specification, section 5.1).
 
@@ -369,7 +369,7 @@ which was set for media queues of depth 12 (Specification, section 5.1).
        TT and FF SPEF files of a revision are one file, and the corners
        differ only in the cells' views (section 1.1).
    * - Hold margin at the top
-     - The worst hold slack at FF is +8.4 ps in A0 and +9.4 ps in B0. Hold
+     - The worst hold slack at FF is +7.8 ps in A0 and +9.6 ps in B0. Hold
        timed flat at the top can read a few picoseconds worse than the
        block alone, so the chip's own hold margin at the block's ports
        comes from its flat timing, not from these figures.
@@ -378,8 +378,8 @@ which was set for media queues of depth 12 (Specification, section 5.1).
        cells' pins and compares the GDS with the database. It has no
        antenna rules, so antennas are not checked. Sign-off's DRC deck ran
        on 69 of the die's 345 windows, and sign-off does not judge the
-       markers of 18 rules that stock blocks break too (76,362 markers in
-       B0's release run).
+       markers of the rules that stock blocks break too (73,312 markers in
+       17 such rules in A0's sign-off run, 73,567 in 18 in B0's).
    * - Scan in the equivalence check
      - Sign-off's equivalence check compares the netlists with ``scan_en``
        and ``scan_mode`` at 0. The chains are checked by a gate-level shift
@@ -388,7 +388,7 @@ which was set for media queues of depth 12 (Specification, section 5.1).
      - The B0 ECO routes every net again, not only the touched nets,
        because incremental detailed routing stops on pins that no change
        touched (Specification, section 7.9). Sign-off's frozen check counts
-       20,659 nets whose wires changed, so B0's parasitics differ from A0's
+       19,966 nets whose wires changed, so B0's parasitics differ from A0's
        across the block, and each revision has its own views.
    * - Throughput corner cases
      - One unit bench case of the payload buffer's drain misses and stays

@@ -787,12 +787,10 @@ adds, resizes, moves or removes counts once for each such change, so a cell
 that is resized and then moved by legalization counts twice. The B0 sign-off
 configuration takes the counts from its frozen check and the basis as B0's
 placed cells less those added plus those removed (its goal
-``eco_disturbed_pct``). On a trial database of the current flow (global
-routing, not signed off) the basis was 60,816 cells, beside 5,125 taps and
-10 macros, so the limit is about 1,200 instances. In Run 25 the basis was
-61,286 (B0's 61,545 placed cells less the 259 added), and the B0 ECO
-added 259, resized 225, moved 187 and removed none: 671 changes, or 1.09%,
-against a limit of 1,225.
+``eco_disturbed_pct``). In Run 30 the basis was 56,341 (B0's 56,589
+placed cells less the 248 added), and the B0 ECO added 248, resized 54,
+moved 189 and removed none: 491 changes, or 0.87%, against a limit of
+1,126.
 
 7.7 Static IR drop
 ------------------
@@ -922,8 +920,8 @@ same margin (``SHIFT_HOLD`` and ``B0_SHIFT_HOLD`` in the Makefile). On Run
 24's A0 final database, with sign-off's FF parasitics, that session read
 -5.6 ps on 13 endpoints, 3.7 ps below sign-off's reading, and reached
 +8.2 ps with 8 hold buffers. On Run 24's B0 repair database it read
--5.6 ps on 13 endpoints and reached +10.1 ps. Neither repair has yet been
-routed and judged by sign-off.
+-5.6 ps on 13 endpoints and reached +10.1 ps. Runs 25 and 30 routed both
+repairs, and sign-off read no hold miss in either mode of either revision.
 
 In the same run the B0 ECO, which routes every net again, took the net
 ``_15614_`` from a pass at A0's sign-off to 334.6 ps against the 320 ps
@@ -931,8 +929,8 @@ limit. Its driver, an INVx1, was already SLVT, so B0's last step, which
 may change no footprint, could not mend it. The route ECO therefore judges
 slew against 288 ps, 10% under the limit (``ROUTE_SLEW_TARGET_PS``), and
 moves each flagged net's driver to its next drive strength, since it
-routes every net again afterwards. This too has not yet been routed and
-judged by sign-off.
+routes every net again afterwards. With it, sign-off read B0's worst slew
+at 317.3 ps in Run 25 and 315.8 ps in Run 30.
 
 Run 25 measured how far routing every net again moves FF hold. The route
 repair repaired FF hold to +8.0 ps in both modes; on the extraction of its

@@ -9,8 +9,9 @@ Runs 27 to 30: drain slots, depth 8 and a new outline
 This round changes the RTL of release 1.0 (drain slots in place of the port
 lock, media queues of depth 8, the reset of the configuration by both
 domains) and derives the outline again. Run 27 tried the outline to global
-routing, Runs 28 and 29 were stopped, and Run 30 builds and signs off both
-revisions. Timing figures rest on the typical-only SRAM views and are
+routing, Runs 28 and 29 were stopped, and Run 30 builds both revisions to
+sign-off runs that end in SIGNOFF OPEN, open only on the locked die-area
+goal. Timing figures rest on the typical-only SRAM views and are
 estimates.
 
 1 Throughput before and after
@@ -118,7 +119,94 @@ The threshold-swap step's two-corner session reads the ``axil_rst_n`` sample
 below sign-off's figure, as in Runs 21 and 22 (record "Run 22: closure from one
 build folder", section 1).
 The route ECO routed every net again with no violation left (third pass)
-and swapped no cell. Run 30 was stopped in the final stage, before the
-sign-off runs and B0. ``make signoff`` in the same build folder continues it
-from the route ECO's database, since each stage is stamped by the content of
-its inputs and settings.
+and swapped no cell, and the final stage wrote the A0 GDS at 22:28. The
+session then stopped during A0's sign-off run.
+
+5 Run 30: sign-off of A0 and B0
+===============================
+
+``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`` was started again in
+the same build folder at commit 9fb1ad3 at 22:42 the next session. Each
+stage is stamped by the content of its inputs and settings, and commit
+9fb1ad3 changed none of them after c1603f1, so it rebuilt no stage and
+started A0's sign-off run beside the B0 ECO.
+
+A0's first sign-off run failed on ``goals`` alone:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 7 items passed, 0 s
+           fail die_area_um2/min: 31176 (at least 32130)
+           fail pending/die_area_um2: nothing fails under the pending row request_decoder:goals:die_area_um2: remove the row
+   SIGNOFF FAIL request_decoder (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+
+The pending rows named the figure, while the item that fails is
+``die_area_um2/min``. Commit 1e1cf1f keys both rows to that item. The B0 ECO
+was still routing, so B0's sign-off run read the corrected rows, and A0's
+run was repeated on the same database (``signoff run
+signoff/request_decoder.toml -j 3 --record``, 23:25 to 00:03):
+
+.. code-block:: text
+
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail die_area_um2/min: 31176 (at least 32130) [open: die 31,176 um2 ...]
+   SIGNOFF OPEN request_decoder (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+The B0 ECO ran from 22:43 to 23:55. Its repairs added 248 cells, resized 48
+and moved 166, every net was routed again in detail in 55 min 32 s with no
+violation left, and the threshold-swap step swapped 10 cells. Against A0,
+sign-off's ``frozen`` check counts 248 cells added, 0 removed, 54 resized
+and 189 moved, and 19,966 nets whose wires changed. B0's sign-off run then
+printed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 179 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail die_area_um2/min: 31176 (at least 32130) [open: ...]
+   SIGNOFF OPEN request_decoder_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+and the own checks passed (``targets``, ``scan-shift``, ``four-state``,
+``b0-budgets``, ``b0-floorplan``, ``b0-floorplan-bad``, ``b0-scan-shift``,
+``b0-four-state``). The make command itself ended with exit 1, since it
+counts A0's first sign-off run.
+
+Sign-off's figures of both revisions, and those of ``make targets`` on A0
+with sign-off's SS parasitics:
+
+.. code-block:: text
+
+                                     A0           B0
+   setup at SS, TT, FF (ps)          +9.5 +20.7 +28.2   +9.6 +20.7 +28.3
+   hold at SS, TT, FF (ps)           +17.0 +13.7 +7.8   +15.8 +13.4 +9.6
+   worst setup path                  axil_rst_n to u_clock_reset.axil_reset_sampled_reg/D (both)
+   worst slew (ps)                   279.4 at SS        315.8 at SS
+   clock slew at TT (ps)             46.7               47.9
+   IR drop, VDD / VSS (%)            1.71 / 2.25        1.71 / 2.19
+   power, workload at SS (mW)        99.43              100.04
+   cell area (um2)                   8,565.7            8,622.2
+   judged DRC markers                0                  0
+   stock markers not judged          73,312             73,567
+   ECO disturbed instances           \-                 0.87%
+   insertion, core_clk max/mean      335.3 / 300.7 ps
+   insertion, axil_clk max/mean      347.6 / 303.6 ps
+   skew, core_clk / axil_clk         52.8 / 67.9 ps
+   SLVT share                        9.4%
+   port-path setup slack             160.8 ps or more at A0's budgets
+   scan chains                       8 chains of 1,244 or 1,245 flip-flops, 1,565 shift cycles
+
+The worst setup path at every corner is the ``axil_rst_n`` sample, as in
+Run 25 (record "Run 25: make signoff from an empty build folder again").
+Release runs (``--release``) were not
+made: their bars fail any open item, and the die-area goal stays open until
+the lock follows the specification's window.
+
+After the run, ``make handoff NUM_THREADS=4`` and ``make handoff
+HANDOFF_REVISION=b0 NUM_THREADS=4`` wrote both revisions' views from these
+databases and sign-off parasitics. The abstracts matched the committed pin
+order tables, each revision's three SPEF files have one SHA-256 (A0
+131775..., B0 ebf249...), and the Liberty view of each corner was written in
+a session of its own: the clock-to-output of ``media0_data[62]`` at its
+smallest load reads 383.4 ps at SS, 292.0 ps at TT and 241.2 ps at FF in
+A0's views. ``make picture
+PICTURE_DB=build/flow/final/request_decoder.odb`` drew the README's picture.

@@ -13,12 +13,12 @@ from the A0 database by script.
 
 ![Routed layout](runs/layout_placed.png)
 
-The picture shows A0 of this revision after the detailed route of Run 30
-(`build/flow/detail_route/9_detail_route.odb`, drawn by the two scripts that
-`make picture` runs): the ten macros in grey, flip-flops coloured by unit
-(parser blue, splitter red, media queues green, payload buffer orange,
-AXI4-Lite yellow, completion pink), and other cells in light grey. Ingress
-enters on the west edge and the media ports leave on the east edge.
+The picture shows A0 of this revision, the final database of Run 30
+(`make picture PICTURE_DB=build/flow/final/request_decoder.odb`): the ten
+macros in grey, flip-flops coloured by unit (parser blue, splitter red,
+media queues green, payload buffer orange, AXI4-Lite yellow, completion
+pink), and other cells in light grey. Ingress enters on the west edge and
+the media ports leave on the east edge.
 
 ## Release 1.0 and this revision
 
@@ -40,54 +40,58 @@ This revision changes the RTL of release 1.0 and is laid out again:
   live traffic uses, and an indirect read written during a core reset returns
   the selected entry.
 
-**This revision is not signed off.** Run 30, `make signoff NUM_THREADS=12
-SIGNOFF_FLAGS=--record`, started from an empty build folder at commit a9fa31f
-and continued from its floorplan at commit c1603f1 (record "Runs 27 to 30:
-drain slots, depth 8 and a new outline"). It built A0 through the route
-repair and the route ECO, with no routing overflow, no detailed-routing
-violation and setup +9.4 ps at SS by the flow's own timing after the route
-repair, and was stopped in the final stage, before the sign-off runs and B0.
-`make signoff` in the same build folder continues it from the route ECO's
-database. The figures of
-this revision below come from the function checks and from Run 30's stages.
-No metal ECO was made for these changes, so no ECO patch of them stands in
-the tree.
+**This revision is laid out, and the sign-off runs of its A0 and B0 both end
+in SIGNOFF OPEN: every check passes except the locked die-area goal, which
+stands in `signoff/pending`.** The goal holds the outline of media queue depth 12, and
+the die of depth 8 lies in the specification's window (section 5.1). The
+revision is therefore not signed off until the lock follows that window.
+
+Run 30, `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`, started from
+an empty build folder at commit a9fa31f, continued from its floorplan at
+commit c1603f1, and went on in the same folder at commit 9fb1ad3 from the
+A0 final database and GDS, to the sign-off runs, the B0 ECO and the own
+checks. Its sign-off runs read the pending rows of commit
+1e1cf1f (record "Runs 27 to 30: drain slots, depth 8 and a new outline",
+section 5). No metal ECO was made for these changes, so no ECO patch of them
+stands in the tree.
 
 ## Targets and results
 
 The targets of the specification against what has been measured are given
-below. The column of this revision holds what has been measured on it so far;
-the columns of release 1.0 hold Run 25's figures for the RTL of commit
-4e8f89d (record "Run 25: make signoff from an empty build folder again").
+below. The columns of this revision hold Run 30's figures; the columns of
+release 1.0 hold Run 25's figures for the RTL of commit 4e8f89d (record
+"Run 25: make signoff from an empty build folder again").
 SRAM timing and power rest on the kit's typical-only fakeram views and the
 assumed 4 mW a macro, so every timing, power and drop figure is an estimate.
 
-| Target | Specification | This revision | Release 1.0, A0 (Run 25) | Release 1.0, B0 (Run 25) | Source |
-|---|---|---|---|---|---|
-| Ingress rate, lowest of the workload run's 32 streams, each judged on its own (specification, section 7.1) | at least 271 Gb/s in every stream | 271.1 Gb/s at depths 4, 8 and 12, seeds 1 to 4 (`make bench-depth`); 271.5 Gb/s in sign-off's `bench` at seed 1 | 271.5 Gb/s on the run's earlier four streams | the same | sign-off `bench`, `scripts/bench_at_depth.sh` |
-| Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | sign-off `bench` |
-| Cells | about 44,000 synthesized at media queue depth 8 (specification, section 1) | 44,419 after synthesis (Run 30) | 46,160 after synthesis at depth 12, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | flow synthesis, sign-off `size` |
-| Die area | the specification's window, 30,851 to 31,413 um2 at depth 8 (section 5.1); the locked goal of 32,130 to 32,710 um2 is listed as pending | 31,176 um2 (222.048 x 140.400 um, 1.582) | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | floorplan stage, sign-off `goals` |
-| Starting utilization | 53.5 to 54.5% | 53.9% at the floorplan (Run 30) | 53.9% | \- | floorplan stage, `check_targets.tcl` |
-| Setup at SS, 5% OCV, 28 ps | no negative slack | not yet judged by sign-off; +9.4 ps after Run 30's route repair (flow timing) | +17.8 ps; +27.4 ps at TT, +33.5 ps at FF | +18.4 ps; +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
-| Hold in both modes at SS, TT and FF | no negative slack | not yet measured | +8.4 ps at FF | +9.4 ps at FF | sign-off `slack` |
-| Slew | 320 ps | not yet measured | 296.9 ps at FF | 317.3 ps at FF | sign-off `electrical` |
-| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | not yet measured | 340.9 ps and 367.2 ps | 341.6 ps and 365.5 ps, tree frozen | `check_targets.tcl` |
-| Skew | 80 ps | not yet measured | 52.0 ps, 68.0 ps | 52.0 ps, 67.8 ps | `check_targets.tcl` |
-| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | not yet measured | 162.0 ps or more | +18.4 ps or more on every group | `check_targets.tcl` |
-| SLVT share | at most 28% | not yet measured | 8.6% | 8.9% | `check_targets.tcl` |
-| Routing | no overflow, clean | no overflow (24.31% usage); 0 violations after the detailed route and after the route repair (Run 30) | none; 0 violations | 0 violations; every net routed again | stage logs, sign-off `routing` |
-| DRC, LVS, IR drop | clean, clean, 3% a rail | not yet measured | pass; drop 2.41% | pass; drop 2.42% | sign-off `drc`, `lvs`, `ir` |
-| Power, workload at 943 ps | no target | not yet measured | 99.36 mW | 99.98 mW | sign-off `power` |
-| Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught, the survivor proved equivalent at the ports while valid is high (`make mutant-proof`) | 100%; 29 of 30 | the same RTL | sign-off `coverage`, `mutants` |
-| Unit benches | pass, misses listed | 17 pass; 1 listed miss (whole-request stage T, 0.714, bounds 0.709 to 0.719) | 2 listed misses | \- | `make unit`, `make unit-bad` |
-| Scan shift, four-state reset | pass | not yet measured | pass: 1,796 shift cycles; 18 outputs known | pass | `make scan-shift`, `make four-state` |
-| B0: disturbed instances, budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | not yet measured | \- | 1.09%; budgets pass; 0 clock-tree changes | sign-off `goals`, `frozen` |
-| Sign-off | SIGNOFF PASS | not yet measured | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
+| Target | Specification | This revision, A0 (Run 30) | This revision, B0 (Run 30) | Release 1.0, A0 (Run 25) | Release 1.0, B0 (Run 25) | Source |
+|---|---|---|---|---|---|---|
+| Ingress rate, lowest of the workload run's 32 streams, each judged on its own (specification, section 7.1) | at least 271 Gb/s in every stream | 271.5 Gb/s in every stream at seed 1; 271.1 Gb/s at depths 4, 8 and 12, seeds 1 to 4 (`make bench-depth`) | the same RTL: 271.5 Gb/s | 271.5 Gb/s on the run's earlier four streams | the same | sign-off `bench`, `scripts/bench_at_depth.sh` |
+| Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | sign-off `bench` |
+| Cells | about 44,000 synthesized at media queue depth 8 (specification, section 1) | 44,409 synthesized; 56,341 placed instances | 56,589 placed instances; 248 added and 0 removed by the ECO | 46,160 synthesized at depth 12, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | sign-off `size`, `placement`, B0 repair log |
+| Die area | the specification's window, 30,851 to 31,413 um2 at depth 8 (section 5.1); the locked goal of 32,130 to 32,710 um2 is pending | 31,176 um2 (222.048 x 140.400 um, 1.582); open against the locked goal | the same outline (frozen) | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | sign-off `goals` |
+| Starting utilization | 53.5 to 54.5% | 53.9% | \- | 53.9% | \- | floorplan stage, `check_targets.tcl` |
+| Setup at SS, 5% OCV, 28 ps | no negative slack | +9.5 ps; +20.7 ps at TT, +28.2 ps at FF | +9.6 ps; +20.7 ps at TT, +28.3 ps at FF | +17.8 ps; +27.4 ps at TT, +33.5 ps at FF | +18.4 ps; +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
+| Hold in both modes at SS, TT and FF | no negative slack | +7.8 ps at FF | +9.6 ps at FF | +8.4 ps at FF | +9.4 ps at FF | sign-off `slack` |
+| Slew | 320 ps | 279.4 ps at SS | 315.8 ps at SS | 296.9 ps at FF | 317.3 ps at FF | sign-off `electrical` |
+| Insertion delay, core_clk and axil_clk | 350 ps, 420 ps | 335.3 ps and 347.6 ps | 336.4 ps and 347.2 ps, tree frozen | 340.9 ps and 367.2 ps | 341.6 ps and 365.5 ps, tree frozen | `check_targets.tcl` |
+| Skew | 80 ps | 52.8 ps, 67.9 ps | 53.8 ps, 67.8 ps | 52.0 ps, 68.0 ps | 52.0 ps, 67.8 ps | `check_targets.tcl` |
+| Port-path setup slack | A0: at least 140 ps at A0's budgets; B0: no negative slack at B0's budgets | 160.8 ps or more | +9.6 ps or more; every group at its budget (`make b0-budgets`) | 162.0 ps or more | +18.4 ps or more on every group | `check_targets.tcl`, sign-off `slack` |
+| SLVT share | at most 28% | 9.4% | 9.3% | 8.6% | 8.9% | `check_targets.tcl` |
+| Routing | no overflow, clean | no overflow (24.31% usage); 0 violations | 0 violations; every net routed again | none; 0 violations | 0 violations; every net routed again | stage logs, sign-off `routing` |
+| DRC, LVS, IR drop | clean, clean, 3% a rail | pass; pass; drop 2.25% (VSS) | pass; pass; drop 2.19% (VSS) | pass; drop 2.41% | pass; drop 2.42% | sign-off `drc`, `lvs`, `ir` |
+| Power, workload at 943 ps | no target | 99.43 mW | 100.04 mW | 99.36 mW | 99.98 mW | sign-off `power` |
+| Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; 29 of 30 caught, the survivor proved equivalent at the ports while valid is high (`make mutant-proof`) | the same RTL | 100%; 29 of 30 | the same RTL | sign-off `coverage`, `mutants` |
+| Unit benches | pass, misses listed | 17 pass; 1 listed miss (whole-request stage T, 0.714, bounds 0.709 to 0.719) | the same RTL | 2 listed misses | \- | `make unit`, `make unit-bad` |
+| Scan shift, four-state reset | pass | pass: 1,565 shift cycles; 18 outputs known | pass: 1,565 shift cycles; 18 outputs known | pass: 1,796 shift cycles; 18 outputs known | pass | `make scan-shift`, `make four-state`, and their B0 targets |
+| B0: disturbed instances, budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | \- | 0.87%; budgets pass; 0 clock-tree changes | \- | 1.09%; budgets pass; 0 clock-tree changes | sign-off `goals`, `frozen`, `make b0-budgets` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal open | SIGNOFF OPEN: 29 checks pass, the die-area goal open | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
 
-The function figures of this revision come from `make function` and `make
-unit` at commit a9fa31f, from `scripts/bench_at_depth.sh` at depths 4, 8 and
-12 on the RTL of that commit, and from the floorplan stage of Run 30.
+The layout figures of this revision come from Run 30's sign-off runs, and
+from `scripts/check_targets.tcl` on each revision's final database with
+sign-off's SS parasitics (for B0 its insertion, skew and SLVT figures only,
+since its port budgets are those of `make b0-budgets`). The depth figures
+come from `scripts/bench_at_depth.sh` on the RTL of commit a9fa31f.
 
 ## Status
 
@@ -100,14 +104,17 @@ runner's rule for a listed miss (`make unit-bad` rejects six planted faults).
 
 Open:
 
-- **Layout and sign-off of this revision** (Run 30, above).
-- **Die-area goal.** The locked goal of 32,130 to 32,710 um2 holds the
-  outline of depth 12, so it stands in `signoff/pending` for A0 and B0 with
-  the window of the specification (section 5.1).
-- **Five-hour target, missed by release 1.0.** Run 25 took 5 hours 45
-  minutes, because every net is routed four times (in the detailed route,
-  in both repair rounds and in B0). `ROUTE_ROUNDS=1` leaves out one round
-  but read hold -4.1 ps at FF in Run 26, so the default stays at two.
+- **Die-area goal, and with it the sign-off of this revision.** The locked
+  goal of 32,130 to 32,710 um2 holds the outline of depth 12, so it stands
+  in `signoff/pending` for A0 and B0 with the window of the specification
+  (section 5.1), and both sign-off runs end in SIGNOFF OPEN. No release run
+  (`--release`) was made, since its bars fail any open item.
+- **Five-hour target.** Run 25 took 5 hours 45 minutes. Run 30 ran in two
+  parts, 18:58 to 22:28 to the A0 GDS and 22:42 to 00:20 for the sign-off
+  runs, the B0 ECO and the own checks, about 5 hours 8 minutes in all.
+  Every net is routed four times (in the detailed route, in both repair
+  rounds and in B0). `ROUTE_ROUNDS=1` leaves out one round but read hold
+  -4.1 ps at FF in Run 26, so the default stays at two.
 - **Incremental detailed routing cannot finish on this block**, so the
   route repair, the route ECO and B0 route every net again, although B0's
   plan asks for the touched nets alone; the router stops on DRT-1231 at
