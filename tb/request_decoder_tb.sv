@@ -936,8 +936,7 @@ module request_decoder_tb;
       return;
     if (ingress_ready || fill_ready || completion_valid || miss_valid
         || media0_valid || media1_valid || media2_valid || media3_valid)
-      error($sformatf({"core port active at edge %0d of a reset from edge %0d: ingress_ready %0d fill_ready %0d ",
-                       "completion_valid %0d miss_valid %0d media_valid %0d%0d%0d%0d"},
+      error($sformatf("core port active at edge %0d of a reset from edge %0d: ingress_ready %0d fill_ready %0d completion_valid %0d miss_valid %0d media_valid %0d%0d%0d%0d",
                       cycle, core_reset_k, ingress_ready, fill_ready, completion_valid, miss_valid,
                       media0_valid, media1_valid, media2_valid, media3_valid));
   endfunction
@@ -972,8 +971,7 @@ module request_decoder_tb;
     end
 
     if (in_axil_reset_window() && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
-      error($sformatf({"axil port active at axil edge %0d of a reset from axil edge %0d: awready %0d wready %0d ",
-                       "arready %0d bvalid %0d rvalid %0d"},
+      error($sformatf("axil port active at axil edge %0d of a reset from axil edge %0d: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                       axil_edge, axil_reset_k, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
     axil_tick();
     check_sender(6, axil_bvalid, {142'b0, axil_bresp}, axil_bready, "axil write response");
@@ -1559,8 +1557,7 @@ module request_decoder_tb;
       axil_read(REG_STRAY_FILLS, value);
       if (value != 32'(stray_fills))
         error($sformatf("%s: STRAY_FILLS %0d, expected %0d", where, value, stray_fills));
-      note($sformatf({"%s: counters checked (issued %0d, crc %0d, duplicates %0d, gap drops %0d, gap NACKs %0d, ",
-                      "malformed %0d, faults %0d, misses %0d, stray fills %0d, flits %0d)"},
+      note($sformatf("%s: counters checked (issued %0d, crc %0d, duplicates %0d, gap drops %0d, gap NACKs %0d, malformed %0d, faults %0d, misses %0d, stray fills %0d, flits %0d)",
                      where, counters.issued, counters.crc_errors, counters.duplicates, counters.gap_drops,
                      counters.gap_nacks, counters.malformed, counters.faults, misses_seen, stray_fills,
                      flits_since_clear));
@@ -2633,8 +2630,7 @@ module request_decoder_tb;
       measuring = 0;
       start = measure_first;
       flits = measure_flits;
-      note($sformatf({"bank conflict: 4-line writes alternating two ports: %0d flits in %0d cycles, %.1f Gb/s, ",
-                      "longest ingress_ready low run %0d cycles"},
+      note($sformatf("bank conflict: 4-line writes alternating two ports: %0d flits in %0d cycles, %.1f Gb/s, longest ingress_ready low run %0d cycles",
                      flits, measure_last - start + 1, 256.0 * flits / ((measure_last - start + 1) * period_ns),
                      ingress_low_run_max));
       if (ingress_low_run_max > 32)
@@ -3420,7 +3416,7 @@ module request_decoder_tb;
           soak_traffic(random_range(50, 150), pages, -1);
           wait_core_reset_done();
         end
-        1: if (interleave == 0) begin
+        1: begin
           axil_reset_pulse(random_range(1, 5));
           wait_axil_reset_done();
         end
