@@ -398,6 +398,15 @@ which was set for media queues of depth 12 (Specification, section 5.1).
        slot on its own, and every stream of the workload run reads at least
        271.1 Gb/s at media queue depths 4, 8 and 12 (``make bench-depth``,
        seeds 1 to 4).
+   * - Spread streams
+     - The workload run's two spread streams, random mixes with no period,
+       are judged at ingress only. Measured between marker packets at the
+       media ports as well, 4 KB interleave read 0.9958 of line rate at
+       seed 3, where each packet's time from ingress to its last media beat
+       stayed at most 30 cycles with no growth over the stream, so the
+       measure there reflects the queueing time of the two marker packets
+       (record "Runs 27 to 30: drain slots, depth 8 and a new outline",
+       section 1). No check judges these streams at the media ports.
    * - Drain wait
      - The drain serves nearly empty queues first, then ports with waiting
        commands. A piece on one port has no fixed bound on its wait while

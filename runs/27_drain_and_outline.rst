@@ -36,6 +36,21 @@ drain reading one port's piece every cycle while the other port's queue ran
 dry (``media0_valid`` low for two cycles in every 20). Serving queues that
 hold at most two beats first gave every stream at least 271.1 Gb/s.
 
+The two spread streams are judged at ingress only, since they have no
+period to mark. A probe of the bench at commit 0c3083a marked every packet
+of them, so that they were measured as the pattern streams are, between
+marker packets at ingress and at the media ports. ``spread_4kb`` then read
+0.9958 of the cycles at seed 3 and 0.9978 at seed 4, below 0.998, and every
+other stream and seed passed. At seeds 1, 3 and 4 the time from each
+packet's last ingress flit to its last media beat stayed at most 30
+cycles, and the mean of each 100 packets between 16.1 and 20.2 cycles,
+with no growth over the stream. The shortfall is therefore the difference
+in queueing time of the two marker packets (up to about 20 cycles in a
+measured span of about 1,800), not a rate that the media ports cannot
+carry. The probe's measure cannot tell these apart on a random stream, so
+the bench keeps judging the spread streams at ingress, and this stays a
+listed weakness (Integration Notes, section 10).
+
 2 Run 27: the outline at depth 8 to global routing
 ==================================================
 
@@ -200,6 +215,15 @@ Run 25 (record "Run 25: make signoff from an empty build folder again").
 Release runs (``--release``) were not
 made: their bars fail any open item, and the die-area goal stays open until
 the lock follows the specification's window.
+
+Commit aadd2fa then changed the bench: its soak resets the AXI4-Lite
+domain alone at every interleave, where it had done so only at INTERLEAVE 0
+for the old reset of INTERLEAVE. On release 1.0's RTL that soak failed at
+each of the 10 seeds run (1 to 8, 10 and 12), within 50 cycles of an
+AXI4-Lite reset, and passes at seeds 1 to 14 on this RTL. Both sign-off runs were
+repeated on the same databases at that commit (``signoff run ... -j 6
+--record``, side by side, 00:42 to 01:10) and printed the same verdicts,
+SIGNOFF OPEN on the die-area goal alone, with the same figures.
 
 After the run, ``make handoff NUM_THREADS=4`` and ``make handoff
 HANDOFF_REVISION=b0 NUM_THREADS=4`` wrote both revisions' views from these

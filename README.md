@@ -51,8 +51,10 @@ an empty build folder at commit a9fa31f, continued from its floorplan at
 commit c1603f1, and went on in the same folder at commit 9fb1ad3 from the
 A0 final database and GDS, to the sign-off runs, the B0 ECO and the own
 checks. Its sign-off runs read the pending rows of commit
-1e1cf1f (record "Runs 27 to 30: drain slots, depth 8 and a new outline",
-section 5). No metal ECO was made for these changes, so no ECO patch of them
+1e1cf1f, and both were run again on the same databases at commit aadd2fa,
+whose bench resets AXI4-Lite in the soak at every interleave, with the same
+verdicts and figures (record "Runs 27 to 30: drain slots, depth 8 and a new
+outline", section 5). No metal ECO was made for these changes, so no ECO patch of them
 stands in the tree.
 
 ## Targets and results
@@ -123,8 +125,9 @@ Open:
 - **The two-corner session of the threshold-swap step** reads the
   `axil_rst_n` sample 30 ps worse than sign-off, because `axil_clk` takes
   slow delays up to its divider at FF there.
-- **Known limits** of the drain's wait, a second indirect read and the reset
-  paths of `axil_clk` are listed in the Integration Notes, section 10.
+- **Known limits** of the drain's wait, a second indirect read, the reset
+  paths of `axil_clk` and the spread streams, which are judged at ingress
+  only, are listed in the Integration Notes, section 10.
 
 ## Tools
 
