@@ -834,9 +834,9 @@ south-east corner and from the nearest VSS bump at the north-east corner.
 M9 is thin (about 0.4 ohm a square), so the width of a pad matters. The
 sign-off configuration feeds each pad at five points on each of its straps,
 3.2 um apart over the pad's length and all on the strap, as written by
-``scripts/bump_sources.tcl`` from the power grid. Sign-off's ``ir`` check has
-not yet been run with these sites, whose rows lie 2.16 um south of those of the
-runs below.
+``scripts/bump_sources.tcl`` from the power grid. Run 30's sign-off ``ir``
+check read the drops of both revisions with these sites (Fabric Request
+Decoder, Targets and results).
 
 On the routed database of Run 07, with straps of 1.6 um at a 10 um pitch on M8
 and M9, one M7 pair every 20 um, M5 straps at a 2.7 um pitch over the macros
