@@ -91,9 +91,10 @@ min    = 1.58
 max    = 1.62
 
 # Outline for the starting utilization of 54% (53.5 to 54.5%) of the design
-# as frozen: about 16,650 um2 of cells and macros at the floorplan, a core
-# margin of 2.16 um on each side, 1.6:1
+# at media queue depth 8: 15,974 um2 of cells and macros at the floorplan
+# (6,986 of cells, 8,989 of macros), a core margin of 2.16 um on each side,
+# 1.6:1
 [[goal]]
 figure = "die_area_um2"
-min    = 32130
-max    = 32710
+min    = 30851
+max    = 31413
