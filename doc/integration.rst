@@ -350,9 +350,8 @@ table.
 
 The following limits apply to both revisions. Figures of the layout come
 from Run 30 (record "Runs 27 to 30: drain slots, depth 8 and a new
-outline"), unless another run is named. The
-sign-off's pending list holds the locked die-area goal of each revision,
-which was set for media queues of depth 12 (Specification, section 5.1).
+outline"), unless another run is named. Both revisions are signed off, and
+sign-off's pending list is empty.
 
 .. list-table:: Table 6. Known limits and listed misses
    :header-rows: 1

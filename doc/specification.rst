@@ -497,7 +497,8 @@ is a core height of 135.2 um. The floorplan takes the nearest step, 136.08 um
 within the range of ratios, 222.048 um at 1.582:1. The die is 222.048 x
 140.400 um, or 31,176 um2, and its core of 217.728 x 136.080 um starts at
 53.9%. At 1.6:1 the starts of 54.5% and 53.5% give die areas of 30,851 and
-31,413 um2, which bound the die area of this design.
+31,413 um2, which bound the die area of this design and are sign-off's
+die-area goal.
 
 The floorplan raises the core above the nearest step only where the routing gap
 of section 5.2 would fall below 7.5 um, which does not happen at this size.

@@ -11,8 +11,9 @@ lock, media queues of depth 8, the reset of the configuration by both
 domains) and derives the outline again. Run 27 tried the outline to global
 routing, Runs 28 and 29 were stopped, and Run 30 builds both revisions to
 sign-off runs that end in SIGNOFF OPEN, open only on the locked die-area
-goal. Timing figures rest on the typical-only SRAM views and are
-estimates.
+goal of depth 12; with the goal of depth 8 the same databases print
+SIGNOFF PASS, and so do the release runs (section 6). Timing figures rest
+on the typical-only SRAM views and are estimates.
 
 1 Throughput before and after
 =============================
@@ -234,3 +235,44 @@ a session of its own: the clock-to-output of ``media0_data[62]`` at its
 smallest load reads 383.4 ps at SS, 292.0 ps at TT and 241.2 ps at FF in
 A0's views. ``make picture
 PICTURE_DB=build/flow/final/request_decoder.odb`` drew the README's picture.
+
+6 Run 30: sign-off against the die-area goal of depth 8
+=======================================================
+
+At commit b30717d the locked limits hold the die-area window of depth 8,
+30,851 to 31,413 um2 (Specification, section 5.1), in place of the window
+of depth 12, and ``signoff/pending`` is removed with its two die-area rows.
+No stage of the layout changed: every stage's input stamp of build30, from
+synthesis to the B0 GDS, was written again from the checkout and compared
+equal with the one that built the stage, so both final databases and GDS
+files are Run 30's.
+
+The sign-off runs, on this machine, side by side:
+
+.. code-block:: text
+
+   signoff run signoff/request_decoder.toml -j 3 --record                          02:07 to 02:39
+     PASS  goals        6 of 6 items passed
+     SIGNOFF PASS request_decoder: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff run signoff/request_decoder_b0.toml -j 6 --record                       02:38 to 02:56
+     PASS  frozen       6 of 6 items passed
+     PASS  goals        7 of 7 items passed
+     SIGNOFF PASS request_decoder_b0: 30 passed; not applicable: antenna, levels, faults, record
+   signoff run signoff/request_decoder.toml --release -j 3 --out build/signoff/a0_release       02:39 to 03:10
+     PASS  rebuilt      1 of 1 items passed
+     PASS  record       50 of 50 items passed
+     SIGNOFF PASS request_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/request_decoder_b0.toml --release -j 8 --out build/signoff/b0_release    02:58 to 03:11
+     PASS  rebuilt      1 of 1 items passed
+     PASS  record       51 of 51 items passed
+     SIGNOFF PASS request_decoder_b0: 31 passed; not applicable: antenna, levels, faults
+
+Each run's figures line equals that of the same revision's runs in
+section 5, and ``--record`` left ``runs/signoff.csv`` unchanged. The DRC
+deck ran on the same 69 of 345 windows in all four runs, with 73,312 stock
+markers in 17 rules not judged in A0 and 73,567 in 18 rules in B0, as in
+section 5. The own checks and the hand-off were not run again: their
+inputs are the databases of section 5, whose results stand. The SS
+parasitics that A0's sign-off run extracted again differ from the hand-off's
+only in the ``*DATE`` line of the SPEF header.
+

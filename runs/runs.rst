@@ -49,4 +49,5 @@ count of judged markers of its ``drc`` check.
    27   7ecb4dc   global route     -4.9     -4.9     \-      0          \-     8,642      27_drain_and_outline
    28   dce9185   global route     -78.7    -628.9   \-      0          \-     8,600      27_drain_and_outline
    30   c1603f1   sign-off         +9.5     0.0      0       0          0      8,566      27_drain_and_outline
+   30   b30717d   release run      +9.5     0.0      0       0          0      8,566      27_drain_and_outline
    ===  ========  ===============  =======  =======  ======  =========  =====  =========  ========================

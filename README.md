@@ -40,22 +40,17 @@ This revision changes the RTL of release 1.0 and is laid out again:
   live traffic uses, and an indirect read written during a core reset returns
   the selected entry.
 
-**This revision is laid out, and the sign-off runs of its A0 and B0 both end
-in SIGNOFF OPEN: every check passes except the locked die-area goal, which
-stands in `signoff/pending`.** The goal holds the outline of media queue depth 12, and
-the die of depth 8 lies in the specification's window (section 5.1). The
-revision is therefore not signed off until the lock follows that window.
+**This revision is signed off: the sign-off runs of its A0 and B0 print
+SIGNOFF PASS, and so do their release runs (`signoff run ... --release`).**
 
 Run 30, `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`, started from
 an empty build folder at commit a9fa31f, continued from its floorplan at
 commit c1603f1, and went on in the same folder at commit 9fb1ad3 from the
-A0 final database and GDS, to the sign-off runs, the B0 ECO and the own
-checks. Its sign-off runs read the pending rows of commit
-1e1cf1f, and both were run again on the same databases at commit aadd2fa,
-whose bench resets AXI4-Lite in the soak at every interleave, with the same
-verdicts and figures (record "Runs 27 to 30: drain slots, depth 8 and a new
-outline", section 5). No metal ECO was made for these changes, so no ECO patch of them
-stands in the tree.
+A0 final database and GDS, to the B0 ECO and the own checks. The sign-off
+runs and the release runs of both revisions were made on Run 30's final
+databases at commit b30717d (record "Runs 27 to 30: drain slots, depth 8 and a
+new outline", section 6). No metal ECO was made for these changes, so no
+ECO patch of them stands in the tree.
 
 ## Targets and results
 
@@ -71,7 +66,7 @@ assumed 4 mW a macro, so every timing, power and drop figure is an estimate.
 | Ingress rate, lowest of the workload run's 32 streams, each judged on its own (specification, section 7.1) | at least 271 Gb/s in every stream | 271.5 Gb/s in every stream at seed 1; 271.1 Gb/s at depths 4, 8 and 12, seeds 1 to 4 (`make bench-depth`) | the same RTL: 271.5 Gb/s | 271.5 Gb/s on the run's earlier four streams | the same | sign-off `bench`, `scripts/bench_at_depth.sh` |
 | Single-flit read latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | sign-off `bench` |
 | Cells | about 44,000 synthesized at media queue depth 8 (specification, section 1) | 44,409 synthesized; 56,341 placed instances | 56,589 placed instances; 248 added and 0 removed by the ECO | 46,160 synthesized at depth 12, 61,296 instances in the final netlist | 259 instances added and 0 removed by the ECO | sign-off `size`, `placement`, B0 repair log |
-| Die area | the specification's window, 30,851 to 31,413 um2 at depth 8 (section 5.1); the locked goal of 32,130 to 32,710 um2 is pending | 31,176 um2 (222.048 x 140.400 um, 1.582); open against the locked goal | the same outline (frozen) | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | sign-off `goals` |
+| Die area | 30,851 to 31,413 um2 at depth 8 (section 5.1) | 31,176 um2 (222.048 x 140.400 um, 1.582) | the same outline (frozen) | 32,517 um2 (228.096 x 142.560 um, 1.600) | the same outline (frozen) | sign-off `goals` |
 | Starting utilization | 53.5 to 54.5% | 53.9% | \- | 53.9% | \- | floorplan stage, `check_targets.tcl` |
 | Setup at SS, 5% OCV, 28 ps | no negative slack | +9.5 ps; +20.7 ps at TT, +28.2 ps at FF | +9.6 ps; +20.7 ps at TT, +28.3 ps at FF | +17.8 ps; +27.4 ps at TT, +33.5 ps at FF | +18.4 ps; +27.7 ps at TT, +33.8 ps at FF | sign-off `slack` |
 | Hold in both modes at SS, TT and FF | no negative slack | +7.8 ps at FF | +9.6 ps at FF | +8.4 ps at FF | +9.4 ps at FF | sign-off `slack` |
@@ -87,7 +82,7 @@ assumed 4 mW a macro, so every timing, power and drop figure is an estimate.
 | Unit benches | pass, misses listed | 17 pass; 1 listed miss (whole-request stage T, 0.714, bounds 0.709 to 0.719) | the same RTL | 2 listed misses | \- | `make unit`, `make unit-bad` |
 | Scan shift, four-state reset | pass | pass: 1,565 shift cycles; 18 outputs known | pass: 1,565 shift cycles; 18 outputs known | pass: 1,796 shift cycles; 18 outputs known | pass | `make scan-shift`, `make four-state`, and their B0 targets |
 | B0: disturbed instances, budgets, frozen clock tree | at most 2%; 50/52/45/45%; no clock-cell change | \- | 0.87%; budgets pass; 0 clock-tree changes | \- | 1.09%; budgets pass; 0 clock-tree changes | sign-off `goals`, `frozen`, `make b0-budgets` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die-area goal open | SIGNOFF OPEN: 29 checks pass, the die-area goal open | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 30 checks; release run 31 | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, 30 at `--release` | SIGNOFF PASS: 30 checks, 31 at `--release` | SIGNOFF PASS: 29 checks, 30 at `--release` | SIGNOFF PASS: 30 checks, 31 at `--release` | `signoff run` |
 
 The layout figures of this revision come from Run 30's sign-off runs, and
 from `scripts/check_targets.tcl` on each revision's final database with
@@ -106,11 +101,6 @@ runner's rule for a listed miss (`make unit-bad` rejects six planted faults).
 
 Open:
 
-- **Die-area goal, and with it the sign-off of this revision.** The locked
-  goal of 32,130 to 32,710 um2 holds the outline of depth 12, so it stands
-  in `signoff/pending` for A0 and B0 with the window of the specification
-  (section 5.1), and both sign-off runs end in SIGNOFF OPEN. No release run
-  (`--release`) was made, since its bars fail any open item.
 - **Five-hour target.** Run 25 took 5 hours 45 minutes. Run 30 ran in two
   parts, 18:58 to 22:28 to the A0 GDS and 22:42 to 00:20 for the sign-off
   runs, the B0 ECO and the own checks, about 5 hours 8 minutes in all.
