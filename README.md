@@ -140,7 +140,7 @@ mutant (`make mutant-proof`), the unit benches and their planted faults
 placement with its own checks, the floorplan and scan check with its planted
 faults, the check of B0's port budgets on the placed design and on a planted
 fault, and `signoff run --early` of A0 and of B0 on the placed database. On a
-clean clone of commit b0b7e68 with an empty HOME it took 9 minutes on 15
+clean clone of commit cc6555c with an empty HOME it took 8 minutes on 15
 cores, with no other run beside it.
 
 Other targets:
