@@ -852,8 +852,7 @@ on the routed database of Run 19, sign-off's ``ir`` read 1.82% on VDD and
 -------------------------
 
 Synthesis maps to LVT cells and uses SLVT cells only on critical paths, to
-limit leakage. SLVT cells are at most 28% of the standard cells, about 17,000
-of the 61,000 of the routed block.
+limit leakage. SLVT cells are at most 28% of the standard cells.
 
 7.9 Repair margins
 ------------------
